@@ -396,6 +396,19 @@ module lms_engine
   a_issue_back_to_back: assert property (@(posedge clk_h) disable iff (reset)
     !start_pipe[2] || !issue_active || (issue_cycle == 6'd63 && issue_base == 6'd0));
 
+  // clk_h edges since reset ended, for the last-word check below only: that
+  // check looks LAST_WORD_CYCLES edges back, and must not look into the time
+  // before reset, whose state is arbitrary
+  logic [10:0] reset_age;
+
+  always_ff @(posedge clk_h) begin
+    if (reset) begin
+      reset_age <= '0;
+    end else if (int'(reset_age) < LAST_WORD_CYCLES) begin
+      reset_age <= reset_age + 11'd1;
+    end
+  end
+
   for (genvar line = 0; line < 4; line++) begin : g_line_checks
     a_start_after_last_word: assert property (@(posedge clk_h) disable iff (reset)
       !(start_pipe[0] && update_line == 2'(line)) || !$past(busy[line]));
@@ -403,7 +416,8 @@ module lms_engine
     // A start that a reset abandoned has left busy low, so it expects no word.
     /* verilator lint_off TICKCOUNT */
     a_last_word_cycle: assert property (@(posedge clk_h) disable iff (reset)
-      coef_last[line] == ($past(start_pipe[0] && update_line == 2'(line), LAST_WORD_CYCLES) && $past(busy[line])));
+      int'(reset_age) < LAST_WORD_CYCLES
+      || coef_last[line] == ($past(start_pipe[0] && update_line == 2'(line), LAST_WORD_CYCLES) && $past(busy[line])));
     /* verilator lint_on TICKCOUNT */
 
     a_word_after_write: assert property (@(posedge clk_h) disable iff (reset)
