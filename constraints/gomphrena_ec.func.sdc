@@ -29,6 +29,12 @@ set_disable_timing -from B1 -to Y [get_cells {u_divider/u_mux_h/u_ao u_divider/u
 # follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_in is held low in function (Gomphrena-EC interface, Top-level ports). With scan_en low no
+# register takes it, yet each partition's abstract still checks its scan_in
+# pins against clk_os, which made the long wires from the west pins to the far
+# partitions the worst functional paths. Shift mode times those wires.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # Uncertainty
 set_clock_uncertainty -setup [expr {0.03 * $period_os}] [get_clocks clk_os]
 set_clock_uncertainty -setup [expr {0.03 * $period_h}] [get_clocks clk_h]
