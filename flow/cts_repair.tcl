@@ -193,14 +193,27 @@ foreach port $clock_ports {
   insert_clock_buffer $loads $net [$bterm getName]_buffer $x $y
   incr port_buffers
 }
+
+# Bypass inputs through a clock buffer
+# In shift the divided registers take clk_os through each mux's bypass input.
+# A clock buffer there stands in for the gate that the functional clock
+# passes, so that the divided registers are not earlier than clk_os's in
+# shift, where hold missed by 3 ps on the coefficient copy without it.
+foreach pair $::divider_pairs {
+  lassign $pair gate mux
+  set bypass [$mux findITerm B1]
+  lassign [$gate getLocation] x y
+  insert_clock_buffer [list $bypass] [$bypass getNet] "[$gate getName]_bypass" $x $y
+}
+
 utl::info FLW 192 "Clock balance: [llength $delay_buffers] delay buffers of the tree builder removed, [llength $::divider_pairs] divider gates and $port_buffers clock port buffers on the clock ports."
 
 # Register groups by clock root, and the buffers that feed one group alone
 # The generated clocks are deleted while the groups are measured, so that
-# clk_os reaches every register through the divider's gates: with several
-# corners loaded, a generated clock's latency mixes them. The groups end up
-# within about window ps of each other, lead ps below the latest one, since
-# the skew limit leaves room for that and the insertion limit does not.
+# clk_os reaches every register through the divider's gates and all groups
+# are timed alike. Each early group is delayed to lead ps below the latest
+# one, in steps of one buffer: the skew limit leaves room for that, and the
+# insertion limit leaves none for delaying every group to the latest.
 foreach clock [all_clocks] {
   if { [get_property $clock is_generated] } {
     delete_generated_clock $clock
@@ -208,7 +221,6 @@ foreach clock [all_clocks] {
 }
 set_propagated_clock [all_clocks]
 set chain_step 22.0
-set window 16.0
 set lead 35.0
 set chains 0
 for {set pass 1} {$pass <= 4} {incr pass} {

@@ -11,6 +11,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set row_bin [expr { round(4.32 * $dbu) }]
 
 # Functional clock of a register: walk back through buffers, inverters and
@@ -154,9 +155,19 @@ dict for {root indices} $chains_by_root {
       puts $chain_report "$index [$inst getName]"
     }
 
+    # The last flop reaches scan_out through a buffer of its own beside the
+    # pin, as every other port has one
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${index}_net"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin_box [$scan_out getBBox]
+    set core [$block getCoreArea]
+    $port_buffer setLocation [expr { max([$core xMin], min([$pin_box xMin], [$core xMax] - 2 * $dbu)) }] [$core yMin]
+    $port_buffer setPlacementStatus PLACED
     # The port was tied low in the RTL, perhaps through a port buffer: remove
     # that driver cone once nothing else reads it
     while { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
