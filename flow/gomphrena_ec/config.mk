@@ -64,7 +64,11 @@ export SRAM_MASTERS = $(SRAMS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/gomphrena_ec/cts_finish.tcl
 export PROJECT_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# A scan path at the fast corner lost 21 ps of hold between global and
+# detailed routing, more than the partition's margin of 15.
+export HOLD_SLACK_MARGIN = 25
 
-# Global route: the partition's scan enable repair on routed parasitics
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_scan_enable.tcl
+# Global route: test_mode's net, then the partition's scan enable repair, on
+# routed parasitics
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/gomphrena_ec/grt_test_controls.tcl
+export SCAN_ENABLE_REPAIR_TCL = $(FLOW_DIR)/grt_scan_enable.tcl
