@@ -577,6 +577,17 @@ module gomphrena_ec
   // The top's own chains are added after synthesis.
   assign scan_out[18:16] = '0;
 
+  // The checks start at the first reset, since the state before it is
+  // arbitrary. The flag is for the checks only and has an initial value so
+  // that a simulation from random register contents starts it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_h) begin
+    if (reset_h) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // coefficient load latency, per line
   for (genvar line = 0; line < 4; line++) begin : g_coef_latency
     logic [5:0] write_age;
@@ -593,7 +604,7 @@ module gomphrena_ec
     end
 
     coef_load_latency : assert property (
-      @(posedge clk_h) disable iff (reset_h)
+      @(posedge clk_h) disable iff (reset_h || !reset_seen)
       !(coef_valid[line] && coef_last[line]) || int'(write_age) + 2 <= COEF_LATENCY_LIMIT
     );
   end

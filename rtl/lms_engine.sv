@@ -386,14 +386,25 @@ module lms_engine
     .word_line         (word_line)
   );
 
+  // The checks start at the first reset, since the state before it is
+  // arbitrary. The flag is for the checks only and has an initial value so
+  // that a simulation from random register contents starts it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_h) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // schedule checks
   // The window must end before the newest sample and start at most 762
   // samples behind it.
-  a_window_in_capture: assert property (@(posedge clk_h) disable iff (reset)
+  a_window_in_capture: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
     !start_pipe[0]
     || (int'(signed'(sample_lag)) <= 11 && int'(signed'(sample_lag)) >= FIRST_SAMPLE_LAG - 762));
 
-  a_issue_back_to_back: assert property (@(posedge clk_h) disable iff (reset)
+  a_issue_back_to_back: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
     !start_pipe[2] || !issue_active || (issue_cycle == 6'd63 && issue_base == 6'd0));
 
   // clk_h edges since reset ended, for the last-word check below only: that
@@ -410,21 +421,21 @@ module lms_engine
   end
 
   for (genvar line = 0; line < 4; line++) begin : g_line_checks
-    a_start_after_last_word: assert property (@(posedge clk_h) disable iff (reset)
+    a_start_after_last_word: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
       !(start_pipe[0] && update_line == 2'(line)) || !$past(busy[line]));
 
     // A start that a reset abandoned has left busy low, so it expects no word.
     /* verilator lint_off TICKCOUNT */
-    a_last_word_cycle: assert property (@(posedge clk_h) disable iff (reset)
+    a_last_word_cycle: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
       int'(reset_age) < LAST_WORD_CYCLES
       || coef_last[line] == ($past(start_pipe[0] && update_line == 2'(line), LAST_WORD_CYCLES) && $past(busy[line])));
     /* verilator lint_on TICKCOUNT */
 
-    a_word_after_write: assert property (@(posedge clk_h) disable iff (reset)
+    a_word_after_write: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
       !coef_valid[line]
       || ($past(master_enable[line] && master_write[line], 2) && $past(master_address[line], 2) == coef_addr[line]));
 
-    a_last_word_is_tap: assert property (@(posedge clk_h) disable iff (reset)
+    a_last_word_is_tap: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
       !coef_last[line] || (coef_valid[line] && coef_addr[line] == 6'd4));
   end
 

@@ -317,8 +317,19 @@ module lms_master_port (
     end
   end
 
+  // The checks start at the first reset, since the state before it is
+  // arbitrary. The flag is for the checks only and has an initial value so
+  // that a simulation from random register contents starts it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_h) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // port checks
-  a_single_group: assert property (@(posedge clk_h) disable iff (reset)
+  a_single_group: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
     !group_end || !update_running);
 
 endmodule

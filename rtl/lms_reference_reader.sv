@@ -168,11 +168,22 @@ module lms_reference_reader (
     end
   end
 
+  // The checks start at the first reset, since the state before it is
+  // arbitrary. The flag is for the checks only and has an initial value so
+  // that a simulation from random register contents starts it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_h) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // read checks
-  a_one_read_a_line: assert property (@(posedge clk_h) disable iff (reset)
+  a_one_read_a_line: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
     !prefetch || !((window_read || group_read) && cycle_line == prefetch_line));
 
-  a_prefetch_kept: assert property (@(posedge clk_h) disable iff (reset)
+  a_prefetch_kept: assert property (@(posedge clk_h) disable iff (reset || !reset_seen)
     !prefetch || (!prefetch_fill_0 && !prefetch_fill_1 && !group_read));
 
 endmodule

@@ -62,8 +62,19 @@ module top_error_capture (
     end
   end
 
+  // The checks start at the first reset, since the state before it is
+  // arbitrary. The flag is for the checks only and has an initial value so
+  // that a simulation from random register contents starts it low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_q) begin
+    if (reset_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   error_capture_latency : assert property (
-    @(posedge clk_q) disable iff (reset_q)
+    @(posedge clk_q) disable iff (reset_q || !reset_seen)
     !error_pending || error_age < 3'd5 || capture_write
   );
 
