@@ -11,9 +11,9 @@ CHECK_RESULTS = build/flow/results/asap7/$(1)/base
 CHECK_MACROS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv tb/macros/fakeram7_64x28.sv
 CELL_MODELS := $(CHECK_BUILD)/cells.v
 
-# Placed databases for the scan check, and the newest database of each level
+# Final databases for the scan check, and the newest database of each level
 # for the SLVT count
-SCAN_STAGE ?= 3_place
+SCAN_STAGE ?= 6_final
 check_newest_db = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place 2_floorplan 1_synth,\
 	$(call CHECK_RESULTS,$(1))/$(stage).odb)))
 

@@ -79,7 +79,7 @@ name = "scan_enable_cut"
 build = "openroad -exit -no_init tests/checks/scan_enable_cut.tcl"
 command = "make check-scan-ec_line"
 says = "SCAN FAIL on 1 of 4 chains"
-needs = ["build/flow/results/asap7/ec_line/base/3_place.odb"]
+needs = ["build/flow/results/asap7/ec_line/base/6_final.odb"]
 
 [[fault]]
 name = "slvt_swap"

@@ -1,5 +1,5 @@
-# deliberate test bug: one scan flop of the placed partition has its SE tied low, so it breaks its chain in shift
-set path build/flow/results/asap7/ec_line/base/3_place.odb
+# deliberate test bug: one scan flop of the final partition has its SE tied low, so it breaks its chain in shift
+set path build/flow/results/asap7/ec_line/base/6_final.odb
 read_db $path
 set block [ord::get_db_block]
 set flops [lsort [lmap inst [$block getInsts] {
