@@ -109,7 +109,7 @@ The port uses a four-phase handshake in ``clk_cfg``:
 3. The host lowers ``cfg_req``. The block lowers ``cfg_ack`` at the first ``clk_cfg`` edge at which ``cfg_req`` is low.
 4. The host may raise ``cfg_req`` again once it has seen ``cfg_ack`` low.
 
-``cfg_rdata`` is zero when ``cfg_ack`` is low. A write is in effect by the time ``cfg_ack`` rises. An access to a register of the register block itself is acknowledged within a few ``clk_cfg`` cycles. An access that needs the engine (COEF_DATA, STATUS, and writes to CONTROL and STEP) crosses to ``clk_h`` and back, which takes about six ``clk_cfg`` cycles, and longer while the engine is in reset or busy with the RAM (see Contention).
+``rst_cfg_n`` is asynchronous and reaches the register block through a two-flop synchronizer in ``clk_cfg``, so it must be held low for at least two ``clk_cfg`` cycles, and ``cfg_ack`` and ``cfg_rdata`` follow the rules below from the second ``clk_cfg`` edge after it is released. ``cfg_rdata`` is zero when ``cfg_ack`` is low. A write is in effect by the time ``cfg_ack`` rises. An access to a register of the register block itself is acknowledged within a few ``clk_cfg`` cycles. An access that needs the engine (COEF_DATA, STATUS, and writes to CONTROL and STEP) crosses to ``clk_h`` and back, which takes about six ``clk_cfg`` cycles, and longer while the engine is in reset or busy with the RAM (see Contention).
 
 Register map
 ------------

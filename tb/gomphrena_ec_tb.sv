@@ -123,6 +123,7 @@ module gomphrena_ec_tb;
   longint access_started;
   bit     cfg_checking;
   bit     cfg_reset_seen;
+  int     cfg_high_edges;
   logic   req_before;
 
   function automatic bit file_exists(string path);
@@ -586,6 +587,7 @@ module gomphrena_ec_tb;
     access_started = 0;
     cfg_checking = 0;
     cfg_reset_seen = 0;
+    cfg_high_edges = 0;
     req_before = 0;
     for (int line = 0; line < LINES; line++) begin
       sample_index[line] = 0;
@@ -669,10 +671,18 @@ module gomphrena_ec_tb;
     raise = 0;
     drop = 0;
 
-    if (!rst_cfg_n)
+    // rst_cfg_n reaches the register block through its two-flop
+    // synchronizer, so the port follows the rules from the second edge
+    // after rst_cfg_n is seen high again.
+    if (!rst_cfg_n) begin
       cfg_reset_seen = 1;
-    else if (cfg_reset_seen)
-      cfg_checking = 1;
+      cfg_high_edges = 0;
+    end else if (cfg_reset_seen) begin
+      if (cfg_high_edges >= 1)
+        cfg_checking = 1;
+      else
+        cfg_high_edges++;
+    end
 
     if (cfg_checking) begin
       if (ack && !req && !req_before) begin
