@@ -13,7 +13,10 @@ export DESIGN_NICKNAME = gomphrena_ec
 # (rtl/ec_*.sv) stay out and its instances take the Liberty cell.
 export VERILOG_FILES := $(filter-out $(PROJECT_DIR)/rtl/ec_%.sv,$(call design_files,$(PROJECT_DIR)/design.json))
 export VERILOG_INCLUDE_DIRS := $(call design_include_dirs,$(PROJECT_DIR)/design.json)
-export SDC_FILE = $(PROJECT_DIR)/constraints/gomphrena_ec.func.sdc
+# The flow builds against the functional constraints, widened where shift
+# needs more (constraints/gomphrena_ec.flow.sdc)
+export SDC_FILE = $(PROJECT_DIR)/constraints/gomphrena_ec.flow.sdc
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/gomphrena_ec.func.sdc
 
 # Macros: the SRAMs have a typical view only, the partition one per corner
 PARTITION_DIR ?= $(PROJECT_DIR)/build/flow/results/asap7/ec_line/base

@@ -172,6 +172,46 @@ foreach entry $::macro_clock_pins {
 global_connect
 detailed_placement
 
+# Leaf buffers away from their registers
+# The builder left a few leaf buffers beside the clock pin, 40 um south of
+# their registers in the band, and those leaves broke the clock slew limit at
+# the typical corner (73 ps against 60). A leaf buffer whose nearest load is
+# more than 25 um away moves to the centre of its loads. Moving every buffer
+# 15 um from that centre (55 of them) spread the leaves over 59 ps, which
+# the balance could not take back.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { ![string match "clknet_leaf_*" [$net getName]] } {
+    continue
+  }
+  set driver [driver_of $net]
+  set loads [loads_of $net]
+  if { $driver == "NULL" || ![is_buffer $driver] || [llength $loads] == 0 } {
+    continue
+  }
+  lassign [centre_of $driver] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set nearest ""
+  foreach load $loads {
+    lassign [centre_of [$load getInst]] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $nearest eq "" || $distance < $nearest } {
+      set nearest $distance
+    }
+  }
+  if { $nearest > 25.0 } {
+    set x [expr { $sum_x / [llength $loads] }]
+    set y [expr { $sum_y / [llength $loads] }]
+    $driver setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    incr moved_leaves
+  }
+}
+detailed_placement
+utl::info FLW 198 "Leaf buffers moved to their loads: $moved_leaves."
+
 # Balance over the hierarchy
 # The registers of each clock fall into groups by the root of their clock
 # path: the port, a divider mux or a clock gate. For clk_os the partitions
