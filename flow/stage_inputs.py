@@ -78,8 +78,8 @@ def stage_inputs(stage, documented, root):
                 continue
             files.add(path)
             items["file " + os.path.relpath(path, root)] = file_sha1(path)
-            # A hook's own settings count as the stage's
-            if path.endswith(".tcl"):
+            # A hook's or a constraint file's own settings count as the stage's
+            if path.endswith((".tcl", ".sdc")):
                 with open(path, errors="replace") as stream:
                     for match in ENV_READ.finditer(stream.read()):
                         pending.append(match.group(1) or match.group(2))
@@ -135,11 +135,12 @@ def main():
             write_items(stamp, items)
             continue
 
+        # Results without a stamp come from a run that was stopped
         recorded = read_items(stamp)
         if not recorded:
-            print(f"{design}: {stage} has no input stamp, taking its results as they are",
+            print(f"{design}: {stage} has results but no input stamp, redoing it",
                   file=sys.stderr)
-            write_items(stamp, items)
+            print(stage)
             continue
         changed = sorted(name for name in set(items) | set(recorded)
                          if items.get(name) != recorded.get(name))
