@@ -16,6 +16,7 @@ help:
 	@echo "make test          the checks that CI runs"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff       the hand-off views of each level under build/handoff"
 
 # Reference model
 model-test:
@@ -38,6 +39,7 @@ bench: bench-top bench-line
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 test: lock model-test bench ci-flow early floorplan-check
 

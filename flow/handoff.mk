@@ -1,0 +1,39 @@
+# Hand-off views of each level: make handoff, or make LEVEL-handoff
+#
+# build/handoff/LEVEL holds the GDS, the abstract LEF, Liberty for each
+# corner, the netlist, the SPEF, the SDC for each mode and the pin order,
+# all from the final database.
+
+HANDOFF_DIR = build/handoff/$(1)
+HANDOFF_CORNERS := slow typical fast
+
+# Views of the final database, one session per corner
+.PHONY: gomphrena_ec-views
+gomphrena_ec-views: gomphrena_ec-finish
+	$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=6_final CORNERS=$(corner) \
+	  VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.sdc &&) true
+
+.PHONY: ec_line-views
+ec_line-views: ec_line-abstract
+
+.PHONY: handoff ec_line-handoff gomphrena_ec-handoff
+handoff: ec_line-handoff gomphrena_ec-handoff
+
+ec_line-handoff gomphrena_ec-handoff: %-handoff: %-views
+	rm -rf $(call HANDOFF_DIR,$*)
+	mkdir -p $(call HANDOFF_DIR,$*)
+	cp $(call FLOW_RESULTS,$*)/6_final.gds $(call HANDOFF_DIR,$*)/$*.gds
+	cp $(call FLOW_RESULTS,$*)/$*.lef $(call HANDOFF_DIR,$*)/$*.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call FLOW_RESULTS,$*)/$*_$(corner).lib $(call HANDOFF_DIR,$*)/$*_$(corner).lib &&) true
+	cp $(call FLOW_RESULTS,$*)/6_final.v $(call HANDOFF_DIR,$*)/$*.v
+	cp $(call FLOW_RESULTS,$*)/6_final.spef $(call HANDOFF_DIR,$*)/$*.spef
+	cp constraints/$*.func.sdc $(call HANDOFF_DIR,$*)/$*.func.sdc
+	cp constraints/$*.shift.sdc $(call HANDOFF_DIR,$*)/$*.shift.sdc
+	$(call ORFS,$*) run RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=pin_table \
+	  PIN_TABLE_DB=$(call FLOW_RESULTS,$*)/6_final.odb PIN_TABLE_OUT=$(CURDIR)/$(call HANDOFF_DIR,$*)/$*.pins.csv
+	@for file in gds lef v spef func.sdc shift.sdc pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib); do \
+	  view=$$(ls $(call HANDOFF_DIR,$*)/$*[._]$$file 2>/dev/null); \
+	  if [ ! -s "$$view" ]; then echo "handoff: $* has no $$file view"; exit 1; fi; \
+	done
+	@ls -l $(call HANDOFF_DIR,$*)
