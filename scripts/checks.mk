@@ -18,9 +18,9 @@ check_newest_db = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3
 	$(call CHECK_RESULTS,$(1))/$(stage).odb)))
 
 .PHONY: checks check-divider check-x check-latency check-scan check-scan-ec_line check-scan-gomphrena_ec \
-	check-slvt check-slvt-ec_line check-slvt-gomphrena_ec
+	check-slvt check-slvt-ec_line check-slvt-gomphrena_ec check-flat
 
-checks: check-divider check-x check-latency check-scan check-slvt
+checks: check-divider check-x check-latency check-scan check-slvt check-flat
 
 # Cell models from the kit's Liberty
 $(CELL_MODELS): scripts/liberty_models.py
@@ -60,3 +60,14 @@ check-slvt: check-slvt-ec_line check-slvt-gomphrena_ec
 check-slvt-ec_line check-slvt-gomphrena_ec:
 	$(PYTHON) scripts/check_slvt.py --level $(subst check-slvt-,,$@) \
 	  --input "$(call check_newest_db,$(subst check-slvt-,,$@))"
+
+# Flat timing through the four partitions, one sta session per corner and mode.
+# It was seen to fail on bad inputs. With period_os cut to 850 ps in a copy of
+# both func constraints (CHECK_FLAT_CONSTRAINTS) it reported -41.7 ps of setup
+# slack on clk_os at the slow corner, and with half the nets cut from the
+# partition's SPEF it reported 54,980 drivers without parasitics.
+CHECK_FLAT_CONSTRAINTS ?= constraints
+check-flat:
+	$(PYTHON) scripts/check_flat.py --top-results $(call CHECK_RESULTS,gomphrena_ec) \
+	  --line-results $(call CHECK_RESULTS,ec_line) --constraints $(CHECK_FLAT_CONSTRAINTS) \
+	  --flow-home $(FLOW_HOME) --build $(CHECK_BUILD)/flat --threads $(CHECK_THREADS)
