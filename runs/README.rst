@@ -56,3 +56,23 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - ec_line 52.5%, 27,845 cells
      - `r04 <r04_routed_levels.rst>`_
+   * - r05
+     - ``ec_line``, rebuilt
+     - routed, GDS, sign-off PASS
+     - +49.1 (sign-off)
+     - 0
+     - +10.5 (shift, FF)
+     - 0
+     - 0
+     - 52.4%, 27,815 cells
+     - `r05 <r05_partition_signoff.rst>`_
+   * - r06
+     - ``gomphrena_ec``, two builds
+     - routed, GDS, sign-off OPEN
+     - +63.1 (sign-off)
+     - 0
+     - -1.1 (shift, FF)
+     - 0
+     - 0
+     - 72.5%, 26,232 cells
+     - `r06 <r06_top_signoff.rst>`_

@@ -2,40 +2,50 @@
 
 Gomphrena-EC is the four-line echo-canceling, decimating receive front end of the MGfast full-duplex test chip, in ASAP7 at 1,059.84 MHz. Each line cancels the echo of its own transmit signal from 12-bit ADC samples and decimates the residual by four to a 16-bit output, and a block-LMS engine shared by the four lines adapts the echo coefficients from those outputs. It is built as four copies of a hardened line partition (`ec_line`) under a top level (`gomphrena_ec`) with the engine, a register port and twelve SRAM macros.
 
-<img src="runs/gomphrena_ec_placed.png" width="420" alt="gomphrena_ec placed: four partitions in a row over the band of SRAMs and top-level logic">
+<img src="runs/gomphrena_ec_routed.png" width="420" alt="gomphrena_ec routed: four partitions in a row over the band of SRAMs and top-level logic">
 
-The design is **not signed off**. Both levels are routed with no DRC violations. The partition's first whole sign-off run passed 24 checks and failed four (listed in `signoff/pending`), and the top's whole run has not been made. The figures below name the run that made each one (records in [runs/](runs/README.rst)).
+The design is **not signed off**. The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst)). The top `gomphrena_ec` is routed with no DRC violations and its whole sign-off run is OPEN: everything passes but hold in scan shift at the fast corner (-1.1 ps on 3 of 5,888 endpoints) and the clock slew limit at the typical corner (73.4 ps against 60 on 28 clock pins of one leaf), both listed in `signoff/pending` ([r06](runs/r06_top_signoff.rst)). Our own checks pass, flat timing across the hierarchy included. The figures below name the run that made each one, on the commit that adds r06 (records in [runs/](runs/README.rst)).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | ec_line placed at +81.1 ps clk_os slack, slow corner, ideal clocks | r02 |
-| Setup at SS 0.63 V 100 C, 5% OCV; hold at SS and FF | no negative slack | ec_line +65 ps setup, hold -3.2 ps in shift at FF (sign-off); top -92.4 ps setup on scan_in paths, hold +4.9 ps (flow) | r04 |
-| Insertion delay | 600 ps, 715 ps through a divider | 493 ps over the hierarchy (flow, slow corner) | r04 |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 54 ps in the partition (sign-off), 54.5 ps across the hierarchy (flow script) | r04 |
-| SLVT share | at most 35% of cells | 0% in both placed levels (`make check-slvt`) | r02, r03 |
-| Static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.10% in the partition; top not run | r04 |
+| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +49.1 ps in the partition, +63.1 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r05, r06 |
+| Placed timing | within about 5% of each period (`clk_os` no worse than -47 ps) | partition +81.1 ps, top +72.5 ps (slow corner, ideal clocks) | r02, r06 |
+| Hold, every mode and corner | no negative slack | partition +10.5 ps; top -1.1 ps in shift at FF (3 endpoints, open) | r05, r06 |
+| Flat timing across the hierarchy | no negative slack | setup +49.1 ps (SS), hold +9.0 ps func and +2.1 ps shift (FF) (`make check-flat`) | r06 |
+| Insertion delay | 600 ps, 715 ps through a divider | 488 ps, 502.8 ps through a divider, flat at the slow corner | r06 |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | 33.3 ps in a partition, 74.7 ps across the hierarchy (flat, slow corner, worst mode) | r06 |
+| Clock slew | 60 ps at the typical corner (sign-off) | partition 23.4 ps; top 73.4 ps on 28 pins (open) | r05, r06 |
+| SLVT share | at most 35% of cells | 0.5% in the partition, 0.4% at the top (`make check-slvt`) | r05, r06 |
+| Static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.115% in the partition, 1.02% at the top (VDD and VSS, static, with the partitions' own drop to be added) | r05, r06 |
+| Power | not bounded | partition 11.4 mW; top 105.5 mW on the workload run, partitions included (typical corner; SRAM power from the limits' estimates) | r05, r06 |
 | Shadow coefficients loaded | within TAPS/2 + 6 = 26 clk_h cycles | 3 clk_h cycles (`make check-latency`) | bench |
 | Errors captured | within 5 clk_q cycles | 2 clk_q cycles (`make check-latency`) | bench |
 | Throughput | at most 20 clk_os cycles per output of a line | 20 (`bench_os_cycles_per_output`) | bench |
 | Dividers in phase | within 4 clk_os cycles of `div_sync` | on edge s+4 in all 8 netlist runs (`make check-divider`) | r03 netlists |
-| Partition size | 27,500 instances at the chosen size, ceiling 55,000 | 27,066 cells after synthesis at 8 MACs | r02 |
-| Top size | 14,000 instances, ceiling 28,000 | 18,972 placed cells, 35% over the estimate | r03 |
-| Partition outline | 2:1 tall, 58% utilization | 61.344 x 123.120 um, 47.9% placed (routed figure to come) | r02 |
+| Partition size | 27,500 instances at the chosen size, ceiling 55,000 | 26,477 cells after synthesis at 8 MACs, 27,815 placed | r05 |
+| Top size | 14,000 instances, ceiling 28,000 | 19,104 cells after synthesis, 26,232 placed (over the estimate, under the ceiling) | r06 |
+| Partition outline | 2:1 tall, 58% utilization | 61.344 x 123.120 um, 52.4% routed | r05 |
 
 `MACS_PER_LINE` is 8, set from the first synthesis count ([r01](runs/r01_first_synthesis.rst)).
 
+## RTL freeze
+
+The RTL is frozen at commit `d8c2c64` ("RTL checks start at the first reset"). Its last two changes were check-only: the assertions of the top's RTL wait for the first reset, which the gate-level runs from random starts called for. From that commit on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. Coverage runs in CI.
+
 ## Use
 
-The tools this project needs are the ones on the ASAP7 design machine: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy (and pytest, which `.ci/run` installs).
+The tools this project needs are the ones on the ASAP7 design machine: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy (and pytest, which `.ci/run` installs).
 
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs: the locked limits, the model's tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, `ec_line` through global placement with its constraint and supply checks, `signoff --early` at both levels, and the floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's views, a whole `signoff run` of each level, then our own checks |
+| `make handoff` | the hand-off views of each level in `build/handoff/LEVEL`: GDS, abstract LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for `func` and `shift`, and a pin table |
+| `make ec_line-place`, `make gomphrena_ec-route` | the flow of one level up to a stage (synth, floorplan, place, cts, route, finish); a stage is redone when the content of its inputs changes |
+| `make checks` | our own checks: divider phase, four-state reset, latency limits, scan shift through every chain of the final netlists, SLVT share, and flat timing with insertion and skew across the hierarchy (`check-flat`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make ec_line-place`, `make gomphrena_ec-place` | the flow of one level up to a stage (synth, floorplan, place, cts, route, finish) |
-| `make checks` | our own checks: divider phase, four-state reset, latency limits, scan shift, SLVT share |
 
 ## Layout of the repository
 
@@ -46,14 +56,17 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `model/` | the reference model, its tests and the case generator |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `tests/checks/` | planted faults that our own checks must catch |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`), the views' SDC, and the constraints the top's flow builds against |
 | `flow/` | flow settings and Tcl hooks by level, the pin order |
-| `scripts/` | our own checks |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits, kept unchanged |
+| `scripts/` | our own checks, the layout picture and the pin table |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits, kept unchanged; `pending` lists the open misses |
 | `doc/` | specification, interface, verification plan, design review |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, layout pictures and `signoff.csv` |
 
 ## Open items
 
-- The four misses of the partition's sign-off run and the top's whole run (see `signoff/pending`), flat timing across the hierarchy, hand-off views in the Makefile, RTL freeze.
-- Mutant survivors and their analysis are listed in the verification plan.
+- `gomphrena_ec:slack:hold/shift/FF`: -1.1 ps on three converter inputs in scan shift at the fast corner. Shift's port budgets refer to a later mean clock arrival than func's, and the flow repairs func only. A hold ECO on the routed database is the next step; repairing those inputs against an earlier input in the flow was tried and stopped (r06).
+- `gomphrena_ec:clocks:slew/*/TT`: 73.4 ps against 60 ps on the 28 clock pins of one leaf, whose buffer stands 23 um from its registers. The next step moves that buffer to its loads, by ECO or with a lower threshold in the clock step.
+- The top is over its cell estimate (14,000), though under its ceiling; it is neither padded nor cut. Most of the growth is hold buffers on the SRAM inputs.
+- Mutant survivors and their analysis are in the verification plan; one, the stage-2 even-line reset, is still unexplained.
+- Weaknesses seen here: the flat check and sign-off differ on the top's shift hold (flat +2.1 ps, sign-off -1.1 ps), because the flat check takes the top's port budgets from the top's own registers and holds the scan enable on the scan flops rather than at the port; the flow's stage stamps cover project files only, so a change of the kit's files redoes nothing.
