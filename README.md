@@ -67,6 +67,6 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 
 - `gomphrena_ec:slack:hold/shift/FF`: -1.1 ps on three converter inputs in scan shift at the fast corner. Shift's port budgets refer to a later mean clock arrival than func's, and the flow repairs func only. A hold ECO on the routed database is the next step; repairing those inputs against an earlier input in the flow was tried and stopped (r06).
 - `gomphrena_ec:clocks:slew/*/TT`: 73.4 ps against 60 ps on the 28 clock pins of one leaf, whose buffer stands 23 um from its registers. The next step moves that buffer to its loads, by ECO or with a lower threshold in the clock step.
-- The top is over its cell estimate (14,000), though under its ceiling; it is neither padded nor cut. Most of the growth is hold buffers on the SRAM inputs.
+- The top is over its cell estimate of 14,000 (19,104 cells after synthesis, 26,232 placed with the tree and about 5,300 hold buffers, mostly on the SRAM inputs), though under its ceiling of 28,000. It is neither padded nor cut.
 - Mutant survivors and their analysis are in the verification plan; one, the stage-2 even-line reset, is still unexplained.
 - Weaknesses seen here: the flat check and sign-off differ on the top's shift hold (flat +2.1 ps, sign-off -1.1 ps), because the flat check takes the top's port budgets from the top's own registers and holds the scan enable on the scan flops rather than at the port; the flow's stage stamps cover project files only, so a change of the kit's files redoes nothing.
