@@ -68,7 +68,7 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - `r05 <r05_partition_signoff.rst>`_
    * - r06
      - ``gomphrena_ec``, two builds
-     - routed, GDS, sign-off OPEN
+     - routed, GDS, sign-off FAIL (2 design misses listed, levels and record to redo)
      - +63.1 (sign-off)
      - 0
      - -1.1 (shift, FF)

@@ -39,7 +39,14 @@ The second build (``make gomphrena_ec-finish``, 6 threads, about 85 minutes from
    fail slew/func/TT: 73.351 ps (at most 60), u_engine/update_count[49]_reg/CLK; 28 of 2236 pins over
    figures: synth_cells=19104 power_mw=105.49 setup_slack_ns=0.063141 hold_slack_ns=-0.001065
 
-Both are listed in ``signoff/pending``, and a third whole run with that list gives the verdict. The slew miss is one leaf of the engine's ``clk_h`` registers whose buffer stands 23 um west of its 16 registers, inside the 25 um that the clock step leaves in place. The hold miss is the shift-mode reference described above.
+Both are listed in ``signoff/pending``. The third whole run, with that list, found both open as listed but failed two more checks:
+
+.. code-block:: text
+
+   fail ec_line: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 59.752, recorded as 105.49 (within 2.11)
+
+Between the second and third runs, ``make handoff`` made the partition's ``finish`` target again, and the flow merged the partition's GDS anew (the same layout in a new file, so a new checksum). The partition's PASS run no longer matches that file, and without it the top counts none of the four partitions' power (4 x 11.4 mW). Both rows stand in ``signoff/pending`` until the partition's run and then the top's are made again; the cause in our flow (the partition's GDS merged again with nothing changed) is not yet fixed. The slew miss is one leaf of the engine's ``clk_h`` registers whose buffer stands 23 um west of its 16 registers, inside the 25 um that the clock step leaves in place. The hold miss is the shift-mode reference described above.
 
 .. list-table::
    :header-rows: 1

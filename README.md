@@ -4,7 +4,7 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 <img src="runs/gomphrena_ec_routed.png" width="420" alt="gomphrena_ec routed: four partitions in a row over the band of SRAMs and top-level logic">
 
-The design is **not signed off**. The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst)). The top `gomphrena_ec` is routed with no DRC violations and its whole sign-off run is OPEN: everything passes but hold in scan shift at the fast corner (-1.1 ps on 3 of 5,888 endpoints) and the clock slew limit at the typical corner (73.4 ps against 60 on 28 clock pins of one leaf), both listed in `signoff/pending` ([r06](runs/r06_top_signoff.rst)). Our own checks pass, flat timing across the hierarchy included. The figures below name the run that made each one, on the commit that adds r06 (records in [runs/](runs/README.rst)).
+The design is **not signed off**. The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst)). The top `gomphrena_ec` is routed with no DRC violations and its last whole sign-off run says SIGNOFF FAIL. Two design misses stand in `signoff/pending`: hold in scan shift at the fast corner (-1.1 ps on 3 of 5,888 endpoints) and the clock slew limit at the typical corner (73.4 ps against 60 on 28 clock pins of one leaf). Two more failures, levels and record, come from our flow: `make handoff` merged the partition's GDS again after the partition's run, so the top's run found no partition run on that file. Both are listed in `signoff/pending` until the two runs are made again ([r06](runs/r06_top_signoff.rst)). Our own checks pass, flat timing across the hierarchy included. The figures below name the run that made each one, on the commit that adds r06 (records in [runs/](runs/README.rst)).
 
 ## Targets
 
@@ -68,5 +68,6 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 - `gomphrena_ec:slack:hold/shift/FF`: -1.1 ps on three converter inputs in scan shift at the fast corner. Shift's port budgets refer to a later mean clock arrival than func's, and the flow repairs func only. A hold ECO on the routed database is the next step; repairing those inputs against an earlier input in the flow was tried and stopped (r06).
 - `gomphrena_ec:clocks:slew/*/TT`: 73.4 ps against 60 ps on the 28 clock pins of one leaf, whose buffer stands 23 um from its registers. The next step moves that buffer to its loads, by ECO or with a lower threshold in the clock step.
 - The top is over its cell estimate of 14,000 (19,104 cells after synthesis, 26,232 placed with the tree and about 5,300 hold buffers, mostly on the SRAM inputs), though under its ceiling of 28,000. It is neither padded nor cut.
+- `gomphrena_ec:levels` and `gomphrena_ec:record`: the partition's GDS was merged again by `make handoff` (same layout, new file) after its PASS run. The partition's whole run and then the top's are to be made again, and the flow must stop re-merging an unchanged GDS.
 - Mutant survivors and their analysis are in the verification plan; one, the stage-2 even-line reset, is still unexplained.
 - Weaknesses seen here: the flat check and sign-off differ on the top's shift hold (flat +2.1 ps, sign-off -1.1 ps), because the flat check takes the top's port budgets from the top's own registers and holds the scan enable on the scan flops rather than at the port; the flow's stage stamps cover project files only, so a change of the kit's files redoes nothing.
