@@ -36,11 +36,14 @@ flow_assume_old = $$(sed 's/^/-o /' $(call FLOW_STAMPS,$(1))/assume_old.txt)
 flow_level = $(word 1,$(subst -, ,$@))
 flow_step = $(word 2,$(subst -, ,$@))
 
-# Run a flow target after the stamp check, and record the stages up to it
+# Run a flow target after the stamp check, and record the stages up to it.
+# The flow's GDS merge depends on a phony klayout check, so that every call
+# of finish would merge an unchanged GDS again (a new file for sign-off):
+# the check is taken as old, and the merge follows its real inputs.
 # $(call flow_run,level,orfs target,last stage)
 define flow_run
 	@$(call flow_restart,$(1),$(FLOW_STAGES))
-	$(call ORFS,$(1)) $(call flow_assume_old,$(1)) $(2)
+	$(call ORFS,$(1)) $(call flow_assume_old,$(1)) -o check-klayout $(2)
 	@$(call flow_stamps,$(1),record,$(call flow_upto,$(3)))
 endef
 
