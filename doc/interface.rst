@@ -45,7 +45,7 @@ Line L (0 to 3) uses bits 12L+11 to 12L of ``in_adc``, 10L+9 to 10L of ``in_ref`
      - out
      - ``clk_q``
      - south, east half
-     - decimated outputs (errors), two's complement (output delay 1,700 ps)
+     - decimated outputs (errors), two's complement (output delay 1,700 ps); between outputs a line's bits keep the last output, and from 25 ``clk_os`` cycles after ``rst_n`` is sampled low until the line's first output after the reset they read zero
    * - ``out_valid[3:0]``
      - out
      - ``clk_q``

@@ -85,5 +85,5 @@ Mutants
      - Equivalent. The mutated count steps 0, 5, 2, 7, 12 ... and still reaches zero every 256 samples with the right parity, which is all that uses it.
    * - ``copy_toggle`` without its reset (partition)
      - Equivalent. After a reset the shadow registers are zero, and the first block start (sample 0) comes before any load, so a stale toggle only copies zeros over zeros and is then level again.
-   * - stage 2 even delay line without its reset (partition)
-     - Open. The same change made by hand in the RTL is caught by the ``reset_datapath`` run (the first output after the reset differs), but the mutant in ``signoff``'s netlist is not. Not yet explained.
+   * - stage 2 even delay line, last entry without its reset or shifted in reset (partition)
+     - Caught now. The mutants touch only the last entry of the line, which the first pair after the reset overwrites before any output uses it, so no output value changes. What changes is ``out_data`` between outputs. It keeps old samples after ``rst_n`` instead of reading zero, or shows one for a single ``clk_q`` cycle if stage 2 has taken an odd number of pairs when the reset reaches it. The testbench compared ``out_data`` only when ``out_valid`` rose, and a hand-made change that left the whole line without its reset also broke the first outputs, which is why it was caught. The testbench now requires ``out_data`` to read zero from 25 cycles after ``rst_n`` is asserted until the first output after it, since after a reset the filters hold only zero samples (Gomphrena-EC specification, Resets and Decimation filters). The ``reset_datapath`` run asserts ``rst_n`` at cycle 7,021, after the 345th pair of stage 2, so both forms fail it.

@@ -168,7 +168,10 @@ def case_reset_datapath():
     rng = np.random.default_rng(2)
     traffic = 15_000
     end = traffic + SLACK
-    assertion = 7_001
+    # The reset reaches stage 2 just after it has taken its 345th pair, an odd
+    # count, so its pair toggle changes as it enters reset. A stage that then
+    # shifts instead of clearing shows old samples on out_data.
+    assertion = 7_021
     release = assertion + 32
     events = base_events() + [(gm.EVENT_RST_LOW, assertion), (gm.EVENT_RST_HIGH, release)]
     model = Model(Stimulus(all_lines(rng, traffic), events), end)

@@ -17,6 +17,13 @@ module gomphrena_ec_tb;
   // and a strobe reaches the partition two edges after the pin).
   localparam longint FIRST_SAMPLE_DELAY = 17;
 
+  // rst_n sampled low at cycle a loads the dividers at a+4, so the partition's
+  // clk_q reset register takes it by a+8 and stage 2 is cleared by a+12. Its
+  // output register follows two clk_q edges later and the top's port register
+  // three, so the pins show the reset state from edge a+24, which the checks
+  // see at cycle a+25.
+  localparam longint RESET_AT_PINS = 25;
+
   // Ports
   logic        clk_os;
   logic        clk_cfg;
@@ -105,6 +112,8 @@ module gomphrena_ec_tb;
   longint release_cycle;
   longint rst_n_high_since;
   bit     finished;
+  longint reset_shown_from;
+  bit     showing_reset [LINES];
 
   // Divider phase as the specification predicts it from div_sync and rst_n
   int     phase;
@@ -346,9 +355,25 @@ module gomphrena_ec_tb;
     logic       valid;
     logic [15:0] data;
 
+    if (reset_shown_from >= 0 && cycle >= reset_shown_from) begin
+      for (int line = 0; line < LINES; line++)
+        showing_reset[line] = 1;
+      reset_shown_from = -1;
+    end
+
     for (int line = 0; line < LINES; line++) begin
       valid = out_valid[line];
       data = out_data[16 * line +: 16];
+
+      // In its reset state the datapath holds only zero samples, so out_data
+      // reads zero until the first output after the reset.
+      if (valid) begin
+        showing_reset[line] = 0;
+      end else if (showing_reset[line] && data !== '0) begin
+        rule_error($sformatf("line %0d: out_data %h after rst_n and before the first output, at cycle %0d",
+                             line, data, cycle));
+        showing_reset[line] = 0;
+      end
 
       if (watching) begin
         // out_valid is a clk_q register, so it may change only just after a
@@ -412,6 +437,7 @@ module gomphrena_ec_tb;
         4'd1: begin
           // The dividers load four edges after a falling rst_n is sampled,
           // but only once the synchronizer has seen it high for four cycles.
+          reset_shown_from = cycle + RESET_AT_PINS;
           if (rst_n) begin
             if (cycle - rst_n_high_since >= 4)
               load_due[int'((cycle + 4) & 15)] = 1;
@@ -573,6 +599,7 @@ module gomphrena_ec_tb;
     release_cycle = 0;
     rst_n_high_since = 0;
     finished = 0;
+    reset_shown_from = -1;
     phase = 0;
     phase_known = 0;
     last_was_q_edge = 0;
@@ -597,6 +624,7 @@ module gomphrena_ec_tb;
       samples_taken[line] = 0;
       last_valid[line] = 0;
       held_data[line] = '0;
+      showing_reset[line] = 0;
       valid_length[line] = 0;
       figure_first[line] = 0;
       figure_last[line] = 0;
