@@ -36,6 +36,8 @@ The testbench starts each access at its ``clk_cfg`` cycle, or as soon as the pre
 
 Outputs are compared in segments. Segment 0 begins at the start of the run and each ``rst_n`` release (event kind 2 after the first) begins the next. An output seen in segment k is compared with the next unread entry of segment k in ``expectL.hex``. At the end of a segment every kind-0 entry of it must have been seen. Kind-1 entries may be left unread.
 
+Between outputs, ``out_data`` is checked too. From 25 ``clk_os`` cycles after ``rst_n`` is asserted until a line's first output after the reset, that line's bits must read zero, as the interface states.
+
 Runs
 ----
 
