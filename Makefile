@@ -52,7 +52,7 @@ signoff-line:
 	$(SIGNOFF) run signoff/ec_line.toml -j $(JOBS) --out build/signoff/ec_line
 
 signoff-top: signoff-line
-	$(MAKE) gomphrena_ec-finish
+	$(MAKE) gomphrena_ec-eco
 	$(SIGNOFF) run signoff/gomphrena_ec.toml -j $(JOBS) --out build/signoff/gomphrena_ec
 
 signoff: signoff-top

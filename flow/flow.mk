@@ -137,3 +137,34 @@ early: ec_line-gp
 	$(SIGNOFF) run signoff/ec_line.toml --early $(call FLOW_RESULTS,ec_line)/3_3_place_gp.odb --out build/signoff/early_ec_line
 	$(MAKE) gomphrena_ec-synth PARTITION_STAGE=3_place
 	$(SIGNOFF) run signoff/gomphrena_ec.toml --early $(call FLOW_RESULTS,gomphrena_ec)/1_2_yosys.v --out build/signoff/early_gomphrena_ec
+
+# ECO on the top's routed database (flow/gomphrena_ec/eco.tcl), in a variant
+# of its own: the top's final results are ECO_RESULTS from here on. It is
+# redone when the base flow's final database or one of its own inputs changes.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/gomphrena_ec/eco
+ECO_INPUTS := flow/gomphrena_ec/eco.tcl constraints/gomphrena_ec.shift.sdc flow/gomphrena_ec/config.mk flow/common.mk
+ECO_SETTINGS := CORNERS="typical fast" ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=55 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+ECO_ORFS = $(call ORFS,gomphrena_ec) FLOW_VARIANT=eco
+.PHONY: gomphrena_ec-eco
+gomphrena_ec-eco: gomphrena_ec-finish
+	@base=$(call FLOW_RESULTS,gomphrena_ec); \
+	stamp="$$(cat $$base/6_final.odb $$base/6_final.spef $$base/6_final.sdc $(ECO_INPUTS) | sha1sum | cut -c1-40) $(subst ",,$(ECO_SETTINGS))"; \
+	if [ "$$stamp" = "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" ] && [ -s $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "gomphrena_ec ECO is up to date"; exit 0; \
+	fi; \
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gomphrena_ec/eco $(FLOW_WORK)/reports/asap7/gomphrena_ec/eco \
+	  $(FLOW_WORK)/objects/asap7/gomphrena_ec/eco; \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gomphrena_ec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$$base ECO_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.shift.sdc $(ECO_SETTINGS) || exit 1; \
+	if ! grep -q "FLW-0305" $(FLOW_WORK)/logs/asap7/gomphrena_ec/eco/6_0_eco.log || [ ! -s $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  echo "gomphrena_ec-eco: the ECO did not finish (logs/asap7/gomphrena_ec/eco/6_0_eco.log)"; exit 1; \
+	fi; \
+	drc=$(FLOW_WORK)/reports/asap7/gomphrena_ec/eco/eco_route_drc.rpt; \
+	if [ ! -f $$drc ] || grep -q "violation type" $$drc; then \
+	  echo "gomphrena_ec-eco: detailed routing left violations or wrote no report ($$drc)"; exit 1; \
+	fi; \
+	cp $$base/1_2_yosys.v $$base/6_final.sdc $(ECO_RESULTS)/ && \
+	$(ECO_ORFS) do-6_report && \
+	$(ECO_ORFS) do-gds && \
+	[ -s $(ECO_RESULTS)/6_final.gds ] && [ -s $(ECO_RESULTS)/6_final.spef ] && \
+	echo "$$stamp" > $(ECO_RESULTS)/eco.inputs

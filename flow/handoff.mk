@@ -6,11 +6,13 @@
 
 HANDOFF_DIR = build/handoff/$(1)
 HANDOFF_CORNERS := slow typical fast
+# Each level's final results: the top's from its ECO variant
+FLOW_FINAL = $(FLOW_WORK)/results/asap7/$(1)/$(if $(filter gomphrena_ec,$(1)),eco,base)
 
 # Views of the final database, one session per corner
 .PHONY: gomphrena_ec-views
-gomphrena_ec-views: gomphrena_ec-finish
-	$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+gomphrena_ec-views: gomphrena_ec-eco
+	$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=6_final CORNERS=$(corner) \
 	  VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.sdc &&) true
 
@@ -23,15 +25,15 @@ handoff: ec_line-handoff gomphrena_ec-handoff
 ec_line-handoff gomphrena_ec-handoff: %-handoff: %-views
 	rm -rf $(call HANDOFF_DIR,$*)
 	mkdir -p $(call HANDOFF_DIR,$*)
-	cp $(call FLOW_RESULTS,$*)/6_final.gds $(call HANDOFF_DIR,$*)/$*.gds
-	cp $(call FLOW_RESULTS,$*)/$*.lef $(call HANDOFF_DIR,$*)/$*.lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(call FLOW_RESULTS,$*)/$*_$(corner).lib $(call HANDOFF_DIR,$*)/$*_$(corner).lib &&) true
-	cp $(call FLOW_RESULTS,$*)/6_final.v $(call HANDOFF_DIR,$*)/$*.v
-	cp $(call FLOW_RESULTS,$*)/6_final.spef $(call HANDOFF_DIR,$*)/$*.spef
+	cp $(call FLOW_FINAL,$*)/6_final.gds $(call HANDOFF_DIR,$*)/$*.gds
+	cp $(call FLOW_FINAL,$*)/$*.lef $(call HANDOFF_DIR,$*)/$*.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call FLOW_FINAL,$*)/$*_$(corner).lib $(call HANDOFF_DIR,$*)/$*_$(corner).lib &&) true
+	cp $(call FLOW_FINAL,$*)/6_final.v $(call HANDOFF_DIR,$*)/$*.v
+	cp $(call FLOW_FINAL,$*)/6_final.spef $(call HANDOFF_DIR,$*)/$*.spef
 	cp constraints/$*.func.sdc $(call HANDOFF_DIR,$*)/$*.func.sdc
 	cp constraints/$*.shift.sdc $(call HANDOFF_DIR,$*)/$*.shift.sdc
 	$(call ORFS,$*) run RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=pin_table \
-	  PIN_TABLE_DB=$(call FLOW_RESULTS,$*)/6_final.odb PIN_TABLE_OUT=$(CURDIR)/$(call HANDOFF_DIR,$*)/$*.pins.csv
+	  PIN_TABLE_DB=$(call FLOW_FINAL,$*)/6_final.odb PIN_TABLE_OUT=$(CURDIR)/$(call HANDOFF_DIR,$*)/$*.pins.csv
 	@for file in gds lef v spef func.sdc shift.sdc pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib); do \
 	  view=$$(ls $(call HANDOFF_DIR,$*)/$*[._]$$file 2>/dev/null); \
 	  if [ ! -s "$$view" ]; then echo "handoff: $* has no $$file view"; exit 1; fi; \

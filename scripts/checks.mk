@@ -8,13 +8,15 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS ?= 3
 CHECK_BUILD := build/checks
 CHECK_RESULTS = build/flow/results/asap7/$(1)/base
+# Final databases: the top's come from its ECO variant (make gomphrena_ec-eco)
+CHECK_FINAL = build/flow/results/asap7/$(1)/$(if $(filter gomphrena_ec,$(1)),eco,base)
 CHECK_MACROS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv tb/macros/fakeram7_64x28.sv
 CELL_MODELS := $(CHECK_BUILD)/cells.v
 
 # Final databases for the scan check, and the newest database of each level
 # for the SLVT count
 SCAN_STAGE ?= 6_final
-check_newest_db = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place 2_floorplan 1_synth,\
+check_newest_db = $(firstword $(wildcard $(call CHECK_FINAL,$(1))/6_final.odb $(foreach stage,6_final 5_route 4_cts 3_place 2_floorplan 1_synth,\
 	$(call CHECK_RESULTS,$(1))/$(stage).odb)))
 
 .PHONY: checks check-divider check-x check-latency check-scan check-scan-ec_line check-scan-gomphrena_ec \
@@ -50,7 +52,7 @@ check-scan-ec_line: $(CELL_MODELS)
 	  --cells $(CELL_MODELS) --build $(CHECK_BUILD)/scan/ec_line --threads $(CHECK_THREADS)
 
 check-scan-gomphrena_ec: check-scan-ec_line
-	$(PYTHON) scripts/check_scan.py --level gomphrena_ec --db $(call CHECK_RESULTS,gomphrena_ec)/$(SCAN_STAGE).odb \
+	$(PYTHON) scripts/check_scan.py --level gomphrena_ec --db $(call CHECK_FINAL,gomphrena_ec)/$(SCAN_STAGE).odb \
 	  --block-build $(CHECK_BUILD)/scan/ec_line --cells $(CELL_MODELS) --macros $(CHECK_MACROS) \
 	  --build $(CHECK_BUILD)/scan/gomphrena_ec --threads $(CHECK_THREADS)
 
@@ -68,6 +70,6 @@ check-slvt-ec_line check-slvt-gomphrena_ec:
 # partition's SPEF it reported 54,980 drivers without parasitics.
 CHECK_FLAT_CONSTRAINTS ?= constraints
 check-flat:
-	$(PYTHON) scripts/check_flat.py --top-results $(call CHECK_RESULTS,gomphrena_ec) \
+	$(PYTHON) scripts/check_flat.py --top-results $(call CHECK_FINAL,gomphrena_ec) \
 	  --line-results $(call CHECK_RESULTS,ec_line) --constraints $(CHECK_FLAT_CONSTRAINTS) \
 	  --flow-home $(FLOW_HOME) --build $(CHECK_BUILD)/flat --threads $(CHECK_THREADS)

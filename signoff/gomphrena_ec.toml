@@ -4,10 +4,12 @@ patience = 4
 
 [vars]
 partition = "build/flow/results/asap7/ec_line/base"
-results = "build/flow/results/asap7/gomphrena_ec/base"
+synthesis = "build/flow/results/asap7/gomphrena_ec/base"
+# The final database is the ECO's on the routed top (make gomphrena_ec-eco)
+results = "build/flow/results/asap7/gomphrena_ec/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
