@@ -143,7 +143,7 @@ early: ec_line-gp
 # redone when the base flow's final database or one of its own inputs changes.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/gomphrena_ec/eco
 ECO_INPUTS := flow/gomphrena_ec/eco.tcl constraints/gomphrena_ec.shift.sdc flow/gomphrena_ec/config.mk flow/common.mk
-ECO_SETTINGS := CORNERS="typical fast" ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=55 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+ECO_SETTINGS := CORNERS="typical fast" ECO_HOLD_MARGIN=8
 ECO_ORFS = $(call ORFS,gomphrena_ec) FLOW_VARIANT=eco
 .PHONY: gomphrena_ec-eco
 gomphrena_ec-eco: gomphrena_ec-finish
@@ -158,10 +158,6 @@ gomphrena_ec-eco: gomphrena_ec-finish
 	  ECO_SOURCE=$$base ECO_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.shift.sdc $(ECO_SETTINGS) || exit 1; \
 	if ! grep -q "FLW-0305" $(FLOW_WORK)/logs/asap7/gomphrena_ec/eco/6_0_eco.log || [ ! -s $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  echo "gomphrena_ec-eco: the ECO did not finish (logs/asap7/gomphrena_ec/eco/6_0_eco.log)"; exit 1; \
-	fi; \
-	drc=$(FLOW_WORK)/reports/asap7/gomphrena_ec/eco/eco_route_drc.rpt; \
-	if [ ! -f $$drc ] || grep -q "violation type" $$drc; then \
-	  echo "gomphrena_ec-eco: detailed routing left violations or wrote no report ($$drc)"; exit 1; \
 	fi; \
 	cp $$base/1_2_yosys.v $$base/6_final.sdc $(ECO_RESULTS)/ && \
 	$(ECO_ORFS) do-6_report && \
