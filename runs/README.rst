@@ -76,3 +76,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - 72.5%, 26,232 cells
      - `r06 <r06_top_signoff.rst>`_
+   * - r07
+     - both levels; ECO on the top
+     - ec_line sign-off PASS (run again twice); top ECO, GDS, sign-off OPEN (clock slew listed)
+     - +63.1 (sign-off)
+     - 0
+     - +1.0 (shift, FF)
+     - 0
+     - 0
+     - 72.5%, 26,232 cells (31 buffers swapped to regular Vt)
+     - `r07 <r07_top_eco.rst>`_

@@ -18,7 +18,7 @@ gomphrena_ec,core_area_um2,49640.9
 gomphrena_ec,die_area_um2,49888.3
 gomphrena_ec,excepted_endpoints,292
 gomphrena_ec,exceptions,20
-gomphrena_ec,hold_slack_ns,-0.001065
+gomphrena_ec,hold_slack_ns,0.000966
 gomphrena_ec,max_delays_ns,12.8306
 gomphrena_ec,period_ns,0.94354
 gomphrena_ec,power_mw,105.493
