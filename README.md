@@ -42,6 +42,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 |---|---|
 | `make test` | the checks that CI runs: the locked limits, the model's tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, `ec_line` through global placement with its constraint and supply checks, `signoff --early` at both levels, and the floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS, the partition's views, a whole `signoff run` of each level, then our own checks |
+| `make release` | `make signoff` with sign-off's release bars (`signoff run --release`: nothing may be open) |
 | `make handoff` | the hand-off views of each level in `build/handoff/LEVEL`: GDS, abstract LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for `func` and `shift`, and a pin table |
 | `make ec_line-place`, `make gomphrena_ec-route` | the flow of one level up to a stage (synth, floorplan, place, cts, route, finish); a stage is redone when the content of its inputs changes |
 | `make gomphrena_ec-eco` | the ECO on the top's routed database, in a variant of its own whose `6_final` the top's sign-off, checks and hand-off read: clock leaf buffers moved to their flops and every signal net routed again on its guides (`flow/gomphrena_ec/eco.tcl`), extraction (`eco_extract.tcl`), regular-Vt twins for shift hold (`eco_hold.tcl`); redone when the base flow's final database or the ECO's inputs change |
