@@ -1,0 +1,147 @@
+Gomphrena-EC integration notes
+==============================
+
+The chip sees Gomphrena-EC as one hard block, ``gomphrena_ec``, with its four line partitions (``ec_line``) and twelve SRAM macros already placed and routed inside it. This note gives what the chip's floorplan, power grid, clocking, timing and test need from it. The ports and registers themselves are in the interface document, and the function in the specification.
+
+Views
+-----
+
+``make handoff`` writes the views of each level from its final database into ``build/handoff/LEVEL``. The chip needs the top's set. The partition's set is only needed to time or simulate through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``gomphrena_ec.gds``
+     - the whole block with the partitions' layout merged in; the SRAMs are empty cells, because the kit gives them no layout
+   * - Abstract
+     - ``gomphrena_ec.lef``
+     - outline, pins, supply straps and routing blockages up to M7
+   * - Timing
+     - ``gomphrena_ec_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one model per corner, each written in a session of its own from constraints without a driving cell on the clock ports
+   * - Netlist
+     - ``gomphrena_ec.v``
+     - the final netlist, partitions as instances of ``ec_line``
+   * - Parasitics
+     - ``gomphrena_ec.spef``
+     - the top's own nets, extracted by OpenROAD with the kit's extraction rules
+   * - Constraints
+     - ``gomphrena_ec.func.sdc``, ``gomphrena_ec.shift.sdc``
+     - one file per mode, in ps and fF
+   * - Pins
+     - ``gomphrena_ec.pins.csv``
+     - every pin with its side, layer and position
+
+The SRAMs are the kit's ``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram7_64x28``. They are abstracts with a typical timing view only, so every figure that depends on them is an estimate (their timing carries 10% derate each way, and their power is the specification's 2 mW per two-port and 1 mW per single-port macro).
+
+Outline and pins
+----------------
+
+The block is 281.664 um wide and 177.120 um tall, and routes on M2 to M7. The chip's routing may cross it on M8 and above only.
+
+All converter and output buses are on the south edge, on M5, in the modem core's order: ``in_adc``, ``in_ref``, ``in_strobe`` and ``div_sync`` in the west half, ``clk_os`` at the centre, then ``out_data`` and ``out_valid`` in the east half, each bus with bit 0 to the west. The register port, both resets, ``clk_cfg`` and the test pins are on the west edge, on M4. ``flow/pin_order.tcl`` holds the south order, and the pin table gives every position.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are vertical M7 straps over the whole block (0.544 um wide, one pair every 10.8 um), which the abstract lists as the supply pins. The chip's grid should land on every strap from M8.
+
+The specification shares the 2% static drop per rail between the levels: 1.2% for the top and 0.8% for each partition. The top's figure (1.02%, run r08) was computed with the supply ideal at every M7 strap, so the drop of the chip's grid above M7 is not in it and must come out of the chip's own budget. The partition's drop (0.115%, run r05) adds to the top's. The block draws about 105.5 mW at the typical corner on the testbench's workload (run r08).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Function
+     - Scan shift
+   * - ``clk_os``
+     - south, centre
+     - 1,059.84 MHz from the converter PLL
+     - 100 MHz
+   * - ``clk_cfg``
+     - west
+     - 100 MHz, asynchronous to ``clk_os``
+     - 100 MHz
+
+``clk_h`` and ``clk_q`` are made inside the block from ``clk_os`` by five dividers in phase, so the chip delivers ``clk_os`` alone. The modem's own divided clocks are brought into phase with the block's by a ``div_sync`` pulse: after a load at ``clk_os`` edge tL, ``clk_q`` rises at tL+4, tL+8 and so on (see the specification, Clocks and divider). Pulse ``div_sync`` after every reset, and whenever the modem realigns its own dividers.
+
+The insertion delay from the ``clk_os`` pin to the registers is 487.1 ps, and 501.9 ps through a divider, against the specification's 600 and 715 ps (flat timing at the slow corner, run r08). The chip's clock tree must balance the modem's clocks against these figures.
+
+Port timing
+-----------
+
+The budgets below count from the mean clock arrival at the block's own port registers, so they hold when the modem's clocks are balanced to the insertion delay above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``in_adc``, ``in_ref``, ``in_strobe``, ``div_sync``
+     - ``clk_os``
+     - input delay 0 to 380 ps
+   * - ``out_data``, ``out_valid``
+     - ``clk_q``
+     - output delay 0 to 1,700 ps
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - input delay 0 to 5 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``clk_cfg``
+     - output delay 0 to 5 ns
+   * - every port, scan shift
+     - ``clk_os`` or ``clk_cfg`` at 100 MHz
+     - 0 to 4 ns
+
+``rst_n`` and ``rst_cfg_n`` are asynchronous and go straight into two-flop synchronizers. ``test_mode`` and ``scan_en`` are static in function and must be held low there, with every ``scan_in`` bit.
+
+Resets and start-up
+-------------------
+
+Both resets must be asserted at power-up, because the engine's copy of CONTROL and STEP is loaded only by the refresh that follows ``rst_cfg_n``. Hold ``rst_cfg_n`` low for at least two ``clk_cfg`` cycles. The dividers are not reset, so ``rst_n`` must be high for at least four ``clk_os`` cycles before its first assertion, or ``div_sync`` must be pulsed while it is low. The interface document gives what each reset does alone and when each port accepts its first transfer.
+
+Scan
+----
+
+With ``test_mode`` high, every divided clock is replaced by ``clk_os``, and with ``scan_en`` high every scan flip-flop shifts. There are 19 chains, each on one clock, with the lengths below from the final netlists (run r08). ASAP7's scan flip-flop has an inverted output, so some chains invert from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Inverting
+   * - 4L and 4L+2, through line L's partition
+     - ``clk_os``
+     - 751
+     - yes
+   * - 4L+1 and 4L+3, through line L's partition
+     - ``clk_os``
+     - 752
+     - no
+   * - 16 and 17, the top's ``clk_os``, ``clk_h`` and ``clk_q`` registers
+     - ``clk_os``
+     - 1,056 each
+     - no
+   * - 18, the register block
+     - ``clk_cfg``
+     - 124
+     - no
+
+The clock gates' test enables are on ``scan_en``, and no chain ends on a synchronizer's first stage.
+
+Known limits
+------------
+
+* Hold in scan shift at the fast corner is +1.8 ps at the block's ports (run r08), which leaves little room for the chip's own skew between the test clock and the scan inputs.
+* The top holds 19,104 cells after synthesis against the specification's estimate of 14,000 (under its ceiling of 28,000).

@@ -62,7 +62,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `flow/` | flow settings and Tcl hooks by level, the pin order |
 | `scripts/` | our own checks, the layout picture and the pin table |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits, kept unchanged; open misses would be listed in `pending`; none are open, so the file is absent |
-| `doc/` | specification, interface, verification plan, design review |
+| `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the run table, run records, layout pictures and `signoff.csv` |
 
 ## Open items
