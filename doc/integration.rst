@@ -16,13 +16,13 @@ Views
      - Notes
    * - Layout
      - ``gomphrena_ec.gds``
-     - the whole block with the partitions' layout merged in; the SRAMs are empty cells, because the kit gives them no layout
+     - the whole block with the partitions' layout merged in (the SRAMs are empty cells, because the kit gives them no layout)
    * - Abstract
      - ``gomphrena_ec.lef``
      - outline, pins, supply straps and routing blockages up to M7
    * - Timing
      - ``gomphrena_ec_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - one model per corner, each written in a session of its own from constraints without a driving cell on the clock ports
+     - one model per corner, each written in a session of its own from constraints without driving cells
    * - Netlist
      - ``gomphrena_ec.v``
      - the final netlist, partitions as instances of ``ec_line``
@@ -101,6 +101,8 @@ The budgets below count from the mean clock arrival at the block's own port regi
    * - every port, scan shift
      - ``clk_os`` or ``clk_cfg`` at 100 MHz
      - 0 to 4 ns
+
+A timing model cannot carry a clock generated inside the block, so the Liberty models time every ``clk_h`` and ``clk_q`` register on ``clk_os``. The outputs are then checked in one ``clk_os`` period rather than one ``clk_q`` period, which is stricter than the SDC above. Time the chip's paths to ``out_data`` and ``out_valid`` with the SDC's budget, and use the models for the ``clk_os`` and ``clk_cfg`` ports.
 
 ``rst_n`` and ``rst_cfg_n`` are asynchronous and go straight into two-flop synchronizers. ``test_mode`` and ``scan_en`` are static in function and must be held low there, with every ``scan_in`` bit.
 
