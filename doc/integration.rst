@@ -145,5 +145,5 @@ The clock gates' test enables are on ``scan_en``, and no chain ends on a synchro
 Known limits
 ------------
 
-* Hold in scan shift at the fast corner is +1.8 ps at the block's ports (run r08), which leaves little room for the chip's own skew between the test clock and the scan inputs.
+* Hold in scan shift at the fast corner is +1.8 ps at the block's ports (run r08), on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
 * The top holds 19,104 cells after synthesis against the specification's estimate of 14,000 (under its ceiling of 28,000).
