@@ -96,3 +96,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - 72.5%, 26,232 cells (30 buffers swapped to regular Vt)
      - `r08 <r08_top_clock_leaves.rst>`_
+   * - r09
+     - both levels, clean checkout
+     - ``make release``: every stage, ECO, both sign-off runs with the release bars (PASS, PASS) and our checks
+     - +64.9 (sign-off)
+     - 0
+     - +1.8 (shift, FF)
+     - 0
+     - 0
+     - databases equal to r05 and r08
+     - `r09 <r09_clean_release.rst>`_

@@ -4,7 +4,7 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 <img src="runs/gomphrena_ec_routed.png" width="420" alt="gomphrena_ec routed: four partitions in a row over the band of SRAMs and top-level logic">
 
-Both levels are signed off in both modes (`func`, `shift`). The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst), run again in [r07](runs/r07_top_eco.rst)), and the top `gomphrena_ec` gives SIGNOFF PASS (30 checks pass, [r08](runs/r08_top_clock_leaves.rst)). Nothing stands in `signoff/pending`. The top's final database comes from an ECO on the routed top (`make gomphrena_ec-eco`): three clock leaf buffers moved to their flops, every signal net routed again in detail on the guides of the flow's global routing, and 30 port buffers given their regular-Vt twins for hold in scan shift. Our own checks pass, flat timing across the hierarchy included. The figures below name the run that made each one, on the commit that adds r08 (records in [runs/](runs/README.rst)).
+Both levels are signed off in both modes (`func`, `shift`). The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst), run again in [r07](runs/r07_top_eco.rst)), and the top `gomphrena_ec` gives SIGNOFF PASS (30 checks pass, [r08](runs/r08_top_clock_leaves.rst)). Nothing stands in `signoff/pending`. The top's final database comes from an ECO on the routed top (`make gomphrena_ec-eco`): three clock leaf buffers moved to their flops, every signal net routed again in detail on the guides of the flow's global routing, and 30 port buffers given their regular-Vt twins for hold in scan shift. Our own checks pass, flat timing across the hierarchy included. A clean checkout of commit `2225be0` rebuilt both levels with `make release` (sign-off's release bars) and gave SIGNOFF PASS at both levels, our checks passing, with every database equal to the signed-off one ([r09](runs/r09_clean_release.rst)). The figures below name the run that made each one, on the commit that adds r08 (records in [runs/](runs/README.rst)).
 
 ## Targets
 
