@@ -147,7 +147,7 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/gomphrena_ec/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/gomphrena_ec/eco
 ECO_INPUTS := flow/gomphrena_ec/eco.tcl flow/gomphrena_ec/eco_extract.tcl flow/gomphrena_ec/eco_hold.tcl \
 	constraints/gomphrena_ec.shift.sdc flow/gomphrena_ec/config.mk flow/common.mk
-ECO_SETTINGS := CORNERS="typical fast" ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=55 NUM_CORES=12
+ECO_SETTINGS := CORNERS="typical fast" ECO_HOLD_BUFFER=12 ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=55 NUM_CORES=12
 ECO_ORFS = $(call ORFS,gomphrena_ec) FLOW_VARIANT=eco
 # $(call eco_session,script,log stem,message that ends it)
 eco_session = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gomphrena_ec/$(1) RUN_LOG_NAME_STEM=$(2) \

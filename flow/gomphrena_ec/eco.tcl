@@ -18,15 +18,19 @@
 # 2. Hold in scan shift at the fast corner. Shift's port budgets refer to the
 #    mean arrival of every clk_os register, bypassed dividers included, which
 #    is later than function's, and the flow repairs function only. Every
-#    buffer on a port's path into a register input with less than
-#    ECO_HOLD_MARGIN ps of hold in shift takes its regular-Vt twin, which has
-#    the same layout and is slower. Those inputs have over 250 ps of setup
-#    slack in function. This step runs last, in eco_hold.tcl, on the new
-#    routing's extracted parasitics.
+#    register input that a port drives through buffers alone and that has
+#    less than ECO_HOLD_BUFFER ps of hold in shift (on the base flow's
+#    parasitics) gets a regular-Vt BUFx2 of its own in front of it, placed
+#    beside the register; one adds about 11 ps at the fast corner. Those
+#    inputs have over 250 ps of setup slack in function and over 5 ns in
+#    shift. Last, in eco_hold.tcl and on the new routing's extracted
+#    parasitics, every buffer on a port's path into a register input still
+#    under ECO_HOLD_MARGIN ps takes its regular-Vt twin, which has the same
+#    layout and is slower.
 #
-# Routing: the moved buffers' nets get new guides from the global router,
-# every other net keeps its guides from the base flow's global routing, and
-# all signal wires are routed again in detail from those guides. Two earlier
+# Routing: the nets of the moved and the new buffers get new guides from the
+# global router, every other net keeps its guides from the base flow's global
+# routing, and all signal wires are routed again in detail from those guides. Two earlier
 # forms failed. Routing only the changed nets around the others' wires left
 # 235 violations: in a session that reads a routed database the global
 # router counts no wire already there, and it led the changed nets through
@@ -115,9 +119,48 @@ foreach net [$block getNets] {
   lappend moves [list $driver [expr { round($sum_x / [llength $flops]) }] [expr { round($sum_y / [llength $flops]) }] \
     [llength $flops] $followers [expr { [llength $others] - [llength $followers] }] $worst]
 }
-# With no pin over the threshold, the base flow's routing is kept as it is
-if { [llength $moves] == 0 } {
-  utl::info FLW 308 "ECO: no flip-flop clock pin over $::env(ECO_CLOCK_SLEW) ps; the routing is kept."
+# 2. Register inputs that a port drives through buffers alone, short of
+# ECO_HOLD_BUFFER ps of hold in shift; found before the edit, on the base
+# flow's parasitics. The lowest slack of the loaded corners is the fast one's.
+proc port_fed { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return 1
+      }
+    }
+    set driver "NULL"
+    foreach net_iterm [$net getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set hold_pins {}
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_min]
+  if { $slack eq "" || $slack >= $::env(ECO_HOLD_BUFFER) } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [port_fed $iterm] } {
+    lappend hold_pins [list $iterm $slack]
+  }
+}
+utl::info FLW 316 [format "Register inputs fed from a port with less than %s ps of hold in shift: %d." \
+  $::env(ECO_HOLD_BUFFER) [llength $hold_pins]]
+
+# With no pin over the threshold and no hold buffer to add, the base flow's
+# routing is kept as it is
+if { [llength $moves] == 0 && [llength $hold_pins] == 0 } {
+  utl::info FLW 308 "ECO: no flip-flop clock pin over $::env(ECO_CLOCK_SLEW) ps and no port input short of hold; the routing is kept."
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
   utl::info FLW 314 "ECO routed: $::env(RESULTS_DIR)/6_0_eco_route.odb."
   exit 0
@@ -141,6 +184,29 @@ foreach move $moves {
   utl::info FLW 302 [format "%s moved %.1f um to its %d flops with %d balance loads, %d other loads stay (%.1f ps at the clock pins)." \
     [$driver getName] [expr { (abs($x - $old_x) + abs($y - $old_y)) / double($dbu) }] $flops [llength $followers] $others $worst]
 }
+set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+set added 0
+foreach entry $hold_pins {
+  lassign $entry iterm slack
+  set name "eco_hold_$added"
+  set buffer [odb::dbInst_create $block $hold_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  if { $buffer eq "NULL" || $net eq "NULL" } {
+    utl::error FLW 317 "ECO: $name or its net exists already."
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $net
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend moved_cells $buffer
+  incr added
+  utl::info FLW 318 [format "%s (BUFx2_ASAP7_75t_R) in front of %s/%s (%.1f ps)." \
+    $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
+}
 set locked {}
 foreach inst [$block getInsts] {
   if { [lsearch -exact $moved_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED" } {
@@ -155,7 +221,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-utl::info FLW 303 "Leaf buffers moved: [llength $moves]."
+utl::info FLW 303 "Leaf buffers moved: [llength $moves]; hold buffers added: $added."
+foreach entry $hold_pins {
+  lassign $entry iterm slack
+  set buffer [$block findInst "eco_hold_[lsearch -exact $hold_pins $entry]"]
+  lassign [$buffer getLocation] bx by
+  lassign [$iterm getAvgXY] ok x y
+  if { abs($bx - $x) + abs($by - $y) > 10 * $dbu } {
+    utl::warn FLW 319 [format "%s stands %.1f um from its register." [$buffer getName] \
+      [expr { (abs($bx - $x) + abs($by - $y)) / double($dbu) }]]
+  }
+}
 
 # Every signal wire goes; the guides stay
 set unwired 0
