@@ -106,3 +106,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - databases equal to r05 and r08
      - `r09 <r09_clean_release.rst>`_
+   * - r10
+     - ``gomphrena_ec``, ECO on the routed top
+     - 57 hold buffers on port inputs added to the ECO, routed again on the kept guides, GDS; sign-off PASS
+     - +63.3 (sign-off)
+     - 0
+     - +9.7 (shift, FF)
+     - 0
+     - 0
+     - 72.5%, 26,289 cells
+     - `r10 <r10_top_hold_buffers.rst>`_

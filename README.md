@@ -4,28 +4,28 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 <img src="runs/gomphrena_ec_routed.png" width="420" alt="gomphrena_ec routed: four partitions in a row over the band of SRAMs and top-level logic">
 
-Both levels are signed off in both modes (`func`, `shift`). The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst), run again in [r07](runs/r07_top_eco.rst)), and the top `gomphrena_ec` gives SIGNOFF PASS (30 checks pass, [r08](runs/r08_top_clock_leaves.rst)). Nothing stands in `signoff/pending`. The top's final database comes from an ECO on the routed top (`make gomphrena_ec-eco`): three clock leaf buffers moved to their flops, every signal net routed again in detail on the guides of the flow's global routing, and 30 port buffers given their regular-Vt twins for hold in scan shift. Our own checks pass, flat timing across the hierarchy included. A clean checkout of commit `2225be0` rebuilt both levels with `make release` (sign-off's release bars) and gave SIGNOFF PASS at both levels, our checks passing, with every database equal to the signed-off one ([r09](runs/r09_clean_release.rst)). The figures below name the run that made each one, on the commit that adds r08 (records in [runs/](runs/README.rst)).
+Both levels are signed off in both modes (`func`, `shift`). The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst), run again in [r07](runs/r07_top_eco.rst)), and the top `gomphrena_ec` gives SIGNOFF PASS (30 checks pass, [r08](runs/r08_top_clock_leaves.rst), run again in [r10](runs/r10_top_hold_buffers.rst)). Nothing stands in `signoff/pending`. The top's final database comes from an ECO on the routed top (`make gomphrena_ec-eco`): three clock leaf buffers moved to their flops, every signal net routed again in detail on the guides of the flow's global routing, and a regular-Vt buffer put in front of each of the 57 register inputs that ports drive with under 12 ps of hold in scan shift (r10; r08 had instead swapped 30 port buffers to regular Vt). Our own checks pass, flat timing across the hierarchy included. A clean checkout of commit `2225be0`, before r10's hold buffers, rebuilt both levels with `make release` (sign-off's release bars) and gave SIGNOFF PASS at both levels, our checks passing, with every database equal to the signed-off one ([r09](runs/r09_clean_release.rst)). The figures below name the run that made each one; the top's come from r10, on the commit that adds it (records in [runs/](runs/README.rst)).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +49.1 ps in the partition, +64.9 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r05, r08 |
+| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +49.1 ps in the partition, +63.3 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r05, r10 |
 | Placed timing | within about 5% of each period (`clk_os` no worse than -47 ps) | partition +81.1 ps, top +72.5 ps (slow corner, ideal clocks) | r02, r06 |
-| Hold, every mode and corner | no negative slack | partition +10.5 ps; top +1.8 ps in shift at FF, +10.6 ps in function at FF | r05, r08 |
-| Flat timing across the hierarchy | no negative slack | setup +49.1 ps (SS), hold +10.2 ps func and +4.7 ps shift (FF) (`make check-flat`) | r08 |
-| Insertion delay | 600 ps, 715 ps through a divider | 487.1 ps, 501.9 ps through a divider, flat at the slow corner | r08 |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 33.3 ps in a partition, 73.1 ps across the hierarchy (flat, slow corner, worst mode) | r08 |
-| Clock slew | 60 ps at the typical corner (sign-off) | partition 23.4 ps; top 55.4 ps (73.4 ps before the leaf moves of r08) | r05, r08 |
-| SLVT share | at most 35% of cells | 0.5% in the partition, 0.4% at the top (`make check-slvt`) | r05, r08 |
-| Static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.115% in the partition, 1.02% at the top (VDD and VSS, static, with the partitions' own drop to be added) | r05, r08 |
-| Power | not bounded | partition 11.4 mW; top 105.5 mW on the workload run, partitions included (typical corner; SRAM power from the limits' estimates) | r05, r08 |
+| Hold, every mode and corner | no negative slack | partition +10.5 ps; top +9.7 ps in shift at FF (+1.8 ps in r08, before the hold buffers), +11.3 ps in function at FF | r05, r10 |
+| Flat timing across the hierarchy | no negative slack | setup +49.1 ps (SS), hold +10.2 ps func and +10.1 ps shift (FF) (`make check-flat`) | r10 |
+| Insertion delay | 600 ps, 715 ps through a divider | 487.0 ps, 501.4 ps through a divider, flat at the slow corner | r10 |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | 33.3 ps in a partition, 73.8 ps across the hierarchy (flat, slow corner, worst mode) | r10 |
+| Clock slew | 60 ps at the typical corner (sign-off) | partition 23.4 ps; top 56.0 ps (73.4 ps before the leaf moves of r08) | r05, r10 |
+| SLVT share | at most 35% of cells | 0.5% in the partition, 0.4% at the top (`make check-slvt`) | r05, r10 |
+| Static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.115% in the partition, 1.02% at the top (VDD and VSS, static, with the partitions' own drop to be added) | r05, r10 |
+| Power | not bounded | partition 11.4 mW; top 105.5 mW on the workload run, partitions included (typical corner; SRAM power from the limits' estimates) | r05, r10 |
 | Shadow coefficients loaded | within TAPS/2 + 6 = 26 clk_h cycles | 3 clk_h cycles (`make check-latency`) | bench |
 | Errors captured | within 5 clk_q cycles | 2 clk_q cycles (`make check-latency`) | bench |
 | Throughput | at most 20 clk_os cycles per output of a line | 20 (`bench_os_cycles_per_output`) | bench |
 | Dividers in phase | within 4 clk_os cycles of `div_sync` | on edge s+4 in all 8 netlist runs (`make check-divider`) | r03 netlists |
 | Partition size | 27,500 instances at the chosen size, ceiling 55,000 | 26,477 cells after synthesis at 8 MACs, 27,815 placed | r05 |
-| Top size | 14,000 instances, ceiling 28,000 | 19,104 cells after synthesis, 26,232 placed (over the estimate, under the ceiling) | r06 |
+| Top size | 14,000 instances, ceiling 28,000 | 19,104 cells after synthesis, 26,289 placed (over the estimate, under the ceiling) | r06, r10 |
 | Partition outline | 2:1 tall, 58% utilization | 61.344 x 123.120 um, 52.4% routed | r05 |
 
 `MACS_PER_LINE` is 8, set from the first synthesis count ([r01](runs/r01_first_synthesis.rst)).
@@ -45,7 +45,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`: nothing may be open) |
 | `make handoff` | the hand-off views of each level in `build/handoff/LEVEL`: GDS, abstract LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for `func` and `shift`, and a pin table |
 | `make ec_line-place`, `make gomphrena_ec-route` | the flow of one level up to a stage (synth, floorplan, place, cts, route, finish); a stage is redone when the content of its inputs changes |
-| `make gomphrena_ec-eco` | the ECO on the top's routed database, in a variant of its own whose `6_final` the top's sign-off, checks and hand-off read: clock leaf buffers moved to their flops and every signal net routed again on its guides (`flow/gomphrena_ec/eco.tcl`), extraction (`eco_extract.tcl`), regular-Vt twins for shift hold (`eco_hold.tcl`); redone when the base flow's final database or the ECO's inputs change |
+| `make gomphrena_ec-eco` | the ECO on the top's routed database, in a variant of its own whose `6_final` the top's sign-off, checks and hand-off read: clock leaf buffers moved to their flops and hold buffers in front of the port inputs short of hold in shift, and every signal net routed again on its guides (`flow/gomphrena_ec/eco.tcl`), extraction (`eco_extract.tcl`), regular-Vt twins for any port path still short (`eco_hold.tcl`); redone when the base flow's final database or the ECO's inputs change |
 | `make checks` | our own checks: divider phase, four-state reset, latency limits, scan shift through every chain of the final netlists, SLVT share, and flat timing with insertion and skew across the hierarchy (`check-flat`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -67,7 +67,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 
 ## Open items
 
-- The top's clock slew was the last open sign-off item (73.4 ps against 60 at the typical corner). Three attempts missed it (r06: leaf buffers moved in the clock step; r07: an ECO routed again from a new global routing, which lost 25 ps of hold in function; r07: a faster buffer). The fourth, an ECO that moves the three leaf buffers and routes every net again on the flow's own guides, closed it at 55.4 ps (r08). The clock step's own rule still misses those leaves, so a rebuild from the tree needs the ECO again.
-- The top is over its cell estimate of 14,000 (19,104 cells after synthesis, 26,232 placed with the tree and about 5,300 hold buffers, mostly on the SRAM inputs), though under its ceiling of 28,000. It is neither padded nor cut.
+- The top's clock slew was the last open sign-off item (73.4 ps against 60 at the typical corner). Three attempts missed it (r06: leaf buffers moved in the clock step; r07: an ECO routed again from a new global routing, which lost 25 ps of hold in function; r07: a faster buffer). The fourth, an ECO that moves the three leaf buffers and routes every net again on the flow's own guides, closed it at 55.4 ps (r08; 56.0 ps after the hold buffers of r10). The clock step's own rule still misses those leaves, so a rebuild from the tree needs the ECO again.
+- The top is over its cell estimate of 14,000 (19,104 cells after synthesis, 26,289 placed with the tree and about 5,300 hold buffers, mostly on the SRAM inputs), though under its ceiling of 28,000. It is neither padded nor cut.
 - Mutant survivors and their analysis are in the verification plan. The two stage-2 even-line reset mutants are now caught by a check of `out_data` after `rst_n` (r07); those left are argued equivalent there, or are a timing fault that `make check-divider` catches.
-- Weaknesses seen here: the top's shift hold at the fast corner is +1.8 ps in sign-off, a thin margin. The ECO's own session read it 1.4 ps better than sign-off (+3.2 ps), and the flat check (+4.7 ps) reads it from the top's own registers with the scan enable held on the scan flops rather than at the port, so neither stands in for sign-off there. The flow's stage stamps cover project files only, so a change of the kit's files redoes nothing.
+- Weaknesses seen here: the top's shift hold at the fast corner, +1.8 ps in r08, is +9.7 ps since the hold buffers of r10, on port inputs that the ECO's first session read just over its 12 ps threshold; that session, on the base flow's parasitics, reads them 2 to 3 ps better than sign-off. The flat check reads shift hold from the top's own registers with the scan enable held on the scan flops rather than at the port, so it does not stand in for sign-off there. The flow's stage stamps cover project files only, so a change of the kit's files redoes nothing.
