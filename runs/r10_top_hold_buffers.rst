@@ -81,6 +81,11 @@ The figures were written to ``runs/signoff.csv`` (``--record``); ``signoff/pendi
 
 Our checks on the new database: flat timing through the four partitions (``make check-flat``) passes with setup +49.1 ps (SS, func), hold +10.2 ps (FF, func) and +10.1 ps (FF, shift), insertion 487.0 ps (501.4 ps through a divider) and skew 73.8 ps across the hierarchy and 33.3 ps within a partition at the slow corner; scan shift passes through all 19 chains (14,260 flops), the added buffer on the scan input included; SLVT is 0.4% of the top's cells. The divider, four-state, latency and partition checks were run again and pass. The hand-off views were written again from the new database (``make handoff``); the top's netlist among them holds the 57 buffers.
 
+.. image:: gomphrena_ec_routed_r10.png
+   :width: 420
+
+The top's final database of this run (``scripts/layout_picture.tcl``, cells and signal nets without the supply grid).
+
 What is left
 ------------
 
