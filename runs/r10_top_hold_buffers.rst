@@ -81,6 +81,19 @@ The figures were written to ``runs/signoff.csv`` (``--record``); ``signoff/pendi
 
 Our checks on the new database: flat timing through the four partitions (``make check-flat``) passes with setup +49.1 ps (SS, func), hold +10.2 ps (FF, func) and +10.1 ps (FF, shift), insertion 487.0 ps (501.4 ps through a divider) and skew 73.8 ps across the hierarchy and 33.3 ps within a partition at the slow corner; scan shift passes through all 19 chains (14,260 flops), the added buffer on the scan input included; SLVT is 0.4% of the top's cells. The divider, four-state, latency and partition checks were run again and pass. The hand-off views were written again from the new database (``make handoff``); the top's netlist among them holds the 57 buffers.
 
+Release bars
+------------
+
+``make release`` was then run on the working build at the commit that adds this record's layout picture; every flow stage and the ECO were up to date, so it ran both whole sign-off runs with ``--release`` and our checks (68 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_line: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gomphrena_ec: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both reports carry ``"release": true``, the top's figures equal those above, and every one of our checks passed again. This was not a clean checkout: r09's clean rebuild predates the hold buffers, and this run's ECO was made on the same base database that r09 rebuilt from committed files.
+
 .. image:: gomphrena_ec_routed_r10.png
    :width: 420
 

@@ -6,7 +6,7 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 *`gomphrena_ec` routed, final database of run r10: the four `ec_line` partitions in a row over the band of SRAMs and top-level logic.*
 
-Both levels are signed off in both modes (`func`, `shift`). The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst), run again in [r07](runs/r07_top_eco.rst)), and the top `gomphrena_ec` gives SIGNOFF PASS (30 checks pass, [r08](runs/r08_top_clock_leaves.rst), run again in [r10](runs/r10_top_hold_buffers.rst)). Nothing stands in `signoff/pending`. The top's final database comes from an ECO on the routed top (`make gomphrena_ec-eco`): three clock leaf buffers moved to their flops, every signal net routed again in detail on the guides of the flow's global routing, and a regular-Vt buffer put in front of each of the 57 register inputs that ports drive with under 12 ps of hold in scan shift (r10; r08 had instead swapped 30 port buffers to regular Vt). Our own checks pass, flat timing across the hierarchy included. A clean checkout of commit `2225be0`, before r10's hold buffers, rebuilt both levels with `make release` (sign-off's release bars) and gave SIGNOFF PASS at both levels, our checks passing, with every database equal to the signed-off one ([r09](runs/r09_clean_release.rst)). The figures below name the run that made each one; the top's come from r10, on the commit that adds it (records in [runs/](runs/README.rst)).
+Both levels are signed off in both modes (`func`, `shift`). The partition `ec_line` gives SIGNOFF PASS (28 checks pass, [r05](runs/r05_partition_signoff.rst), run again in [r07](runs/r07_top_eco.rst)), and the top `gomphrena_ec` gives SIGNOFF PASS (30 checks pass, [r08](runs/r08_top_clock_leaves.rst), run again in [r10](runs/r10_top_hold_buffers.rst)). Nothing stands in `signoff/pending`. The top's final database comes from an ECO on the routed top (`make gomphrena_ec-eco`): three clock leaf buffers moved to their flops, every signal net routed again in detail on the guides of the flow's global routing, and a regular-Vt buffer put in front of each of the 57 register inputs that ports drive with under 12 ps of hold in scan shift (r10; r08 had instead swapped 30 port buffers to regular Vt). Our own checks pass, flat timing across the hierarchy included. A clean checkout of commit `2225be0`, before r10's hold buffers, rebuilt both levels with `make release` (sign-off's release bars) and gave SIGNOFF PASS at both levels, our checks passing, with every database equal to the signed-off one ([r09](runs/r09_clean_release.rst)). `make release` on the working build of r10 gave SIGNOFF PASS at both levels with the release bars again (31 checks at the top, record and goals included). The figures below name the run that made each one; the top's come from r10, on the commit that adds it (records in [runs/](runs/README.rst)).
 
 ## Targets
 
