@@ -6,7 +6,7 @@ This run follows r08 and r09, whose top passed sign-off with +1.8 ps of hold in 
 Cause
 -----
 
-The paths at the limit run from the ``clk_os`` input ports (``in_ref``, ``in_adc``, ``in_strobe``, ``div_sync``) into the top's input registers in ``u_inputs`` and ``u_reset``. In shift mode the port budgets refer to the mean arrival of every ``clk_os`` register, the bypassed dividers' registers included, which is later than in function, and the flow repairs hold in function only. In r08's sign-off report, the worst path (``in_ref[18]`` to ``u_inputs/reference[18]_reg/D``) already had six BUFx2 in regular Vt, each adding about 11 ps at the fast corner, so the r08 stage, which only swaps existing buffers to their regular-Vt twins, had nothing left to swap. A probe session on r08's final database and parasitics (shift constraints, slow and fast corners) read 57 register inputs fed from ports through buffers alone with under 12 ps of hold, and over 5 ns of setup slack in shift on the same paths (function has over 250 ps on them).
+The paths at the limit run from the ``clk_os`` input ports (``in_ref``, ``in_adc``, ``in_strobe``, ``div_sync``) into the top's input registers in ``u_inputs`` and ``u_reset``. In shift mode the port budgets refer to the mean arrival of every ``clk_os`` register, the bypassed dividers' registers included, which is later than in function, and the flow repairs hold in function only. In r08's sign-off report, the worst path (``in_ref[18]`` to ``u_inputs/reference[18]_reg/D``) already had six BUFx2 in regular Vt, each adding about 11 ps at the fast corner, so the r08 stage, which only swaps existing buffers to their regular-Vt twins, had nothing left to swap. A probe session on r08's final database and parasitics (shift constraints, slow and fast corners) read 59 register inputs with under 12 ps of hold, all of them input registers in ``u_inputs`` and ``u_reset``, and over 5 ns of setup slack in shift on the same paths (function has over 250 ps on them).
 
 Change
 ------
