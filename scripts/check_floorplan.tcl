@@ -62,9 +62,11 @@ foreach net [$block getNets] {
   if { $wire == "NULL" || [$net isSpecial] } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if { [$layer getRoutingLevel] > $top_level } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
       fail "net [$net getName] is routed on [$layer getName], above $top_layer"
       break
     }
@@ -120,15 +122,28 @@ set utilization [expr { ($cell_area + $macro_area) / $core_area }]
 note [format "die %.3f x %.3f um, utilization %.1f%%" $die_width $die_height [expr { 100 * $utilization }]]
 
 if { $design eq "ec_line" } {
+  # The routed partition is held to its target within one point. Before
+  # the clock tree, the cells still have PARTITION_PLACED_GROWTH to grow
+  # (measured from global placement to the routed partition), so a placed
+  # partition must be at least as full as the lower end of that band gives.
   set target [setting PARTITION_UTILIZATION]
-  set growth [setting PARTITION_GROWTH]
+  set placed_growth [setting PARTITION_PLACED_GROWTH]
   set aspect [setting PARTITION_ASPECT]
-  set floor [expr { 0.9 * $target / (1.0 + $growth) }]
-  if { $utilization > $target } {
-    fail [format "utilization %.1f%% is above the target of %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $target }]]
-  }
-  if { $utilization < $floor } {
-    fail [format "utilization %.1f%% is below %.1f%%: the outline is too large" [expr { 100 * $utilization }] [expr { 100 * $floor }]]
+  set band 0.01
+  if { [string match {[56]_*} $::env(CHECK_STAGE)] } {
+    if { abs($utilization - $target) > $band + 1e-9 } {
+      fail [format "routed utilization %.1f%% is not within one point of the target of %.0f%%" \
+        [expr { 100 * $utilization }] [expr { 100 * $target }]]
+    }
+  } else {
+    set floor [expr { ($target - $band) / (1.0 + $placed_growth) }]
+    if { $utilization > $target + $band } {
+      fail [format "utilization %.1f%% is above the target of %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $target }]]
+    }
+    if { $utilization < $floor } {
+      fail [format "utilization %.1f%% is below %.1f%%: the outline is too large for %.0f%% once routed" \
+        [expr { 100 * $utilization }] [expr { 100 * $floor }] [expr { 100 * $target }]]
+    }
   }
   if { abs($die_height / $die_width - $aspect) > 0.02 * $aspect } {
     fail [format "die is %.3f x %.3f um, not %.1f:1 tall" $die_width $die_height $aspect]

@@ -36,3 +36,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline: 2:1 tall at 58% utilization of the routed partition's cells and
+# taps (3,751 um2 at 8 MACs), about 58.7 x 117.5 um with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 6900

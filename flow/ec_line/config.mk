@@ -13,9 +13,17 @@ export VERILOG_INCLUDE_DIRS := $(call design_include_dirs,$(PROJECT_DIR)/designs
 export SDC_FILE = $(PROJECT_DIR)/constraints/ec_line.func.sdc
 export VIEWS_SDC_FILE = $(PROJECT_DIR)/constraints/ec_line.views.sdc
 
-# Floorplan: 2:1 tall, all pins on the south edge
+# Floorplan: 2:1 tall, all pins on the south edge. The growth from the
+# scan-swapped netlist to the routed partition (taps, clock tree, repair and
+# hold buffers) is the measured one: in r05 the scan-swapped netlist held
+# 3,545.9 um2 of cells and the routed partition 3,751 um2 (52.4% of a
+# 7,158.9 um2 core), a growth of 5.8%.
 export PARTITION_UTILIZATION = 0.58
-export PARTITION_GROWTH = 0.15
+export PARTITION_GROWTH = 0.058
+# From global placement (3,430.8 um2 of cells and taps in r05, before
+# timing repair, the tree and hold buffers) to the routed partition (3,749.5 um2)
+# the cells grew by 9.3%: our floorplan check's floor for a placed partition.
+export PARTITION_PLACED_GROWTH = 0.093
 export PARTITION_ASPECT = 2.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/ec_line/size.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/ec_line/pins.tcl

@@ -23,18 +23,21 @@ set growth $::env(PARTITION_GROWTH)
 set aspect $::env(PARTITION_ASPECT)
 set core_target [expr { $cell_area * (1.0 + $growth) / $utilization }]
 
-# Width from (w - 2m)(aspect w - 2m) = core area, snapped up to the grid
+# Width from (w - 2m)(aspect w - 2m) = core area
 set margin 1.08
 set a $aspect
 set b [expr { -2.0 * $margin * (1.0 + $aspect) }]
 set c [expr { 4.0 * $margin * $margin - $core_target }]
 set width [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
 
-proc snap_up { value step } {
-  return [expr { ceil($value / $step - 1e-9) * $step }]
+# Width and height go to the nearest point of the grid, so that the core
+# lands as close to its target as the grid allows in either direction
+# (rounding up added up to 1.3 points of utilization at this size).
+proc snap_nearest { value step } {
+  return [expr { round($value / $step) * $step }]
 }
-set width [snap_up $width 0.432]
-set height [snap_up [expr { $aspect * $width }] 0.54]
+set width [snap_nearest $width 0.432]
+set height [snap_nearest [expr { $aspect * $width }] 0.54]
 
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr { $width - $margin }] [expr { $height - $margin }]]
