@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Divider alignment in the zero-delay netlist simulation of the top with its partitions."""
+"""Divider alignment in the zero-delay simulation of the top's and the partition's final netlists."""
 
 import argparse
 import re
+from pathlib import Path
 
-from simulation import CheckError, fail, run, verilate
+from simulation import CheckError, fail, require, run, verilate
 
 CHECK = "check-divider"
 SCENARIOS = ("sync", "reset")
@@ -14,6 +15,13 @@ STARTS = {
     "seed 3": ["+verilator+rand+reset+2", "+verilator+seed+3"],
     "all ones": ["+verilator+rand+reset+1", "+verilator+seed+4"],
 }
+
+
+def count_cells(netlist, cells):
+    """Counts a netlist's cell instances, and those of physical-only cells."""
+    physical = set(re.findall(r"^module (\w+) \(\);$", Path(cells).read_text(), flags=re.M))
+    masters = re.findall(r"^ (\w+) (?:\\\S+|\w+)\s+\(", Path(netlist).read_text(), flags=re.M)
+    return len(masters), sum(master in physical for master in masters)
 
 
 def main():
@@ -30,6 +38,15 @@ def main():
     sources = ["scripts/check_divider_tb.sv", arguments.top_netlist, arguments.line_netlist,
                arguments.cells, *arguments.macros]
     try:
+        require(sources)
+
+        # Taps, fill and decap have port-less models, and the flow leaves them
+        # out of its final netlists. A cell written with supply pins, which no
+        # model has, stops the build.
+        for level, netlist in (("top", arguments.top_netlist), ("partition", arguments.line_netlist)):
+            total, physical = count_cells(netlist, arguments.cells)
+            print(f"{level} netlist {netlist}: {total} cells, {physical} of them physical-only")
+
         binary = verilate("check_divider_tb", sources, arguments.build, arguments.threads)
         failed = []
         runs = 0

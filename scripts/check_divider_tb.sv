@@ -1,4 +1,4 @@
-// Divider alignment testbench for the zero-delay gate-level netlist
+// Divider alignment testbench for the zero-delay final netlists
 `timescale 1ns/1ps
 
 module check_divider_tb;
@@ -46,12 +46,14 @@ module check_divider_tb;
   );
 
   // divided clocks: bit 0 is the top's divider, bits 1 to 4 lines 0 to 3
-  wire [DIVIDERS-1:0] clk_h = {dut.u_line3.u_divider.clk_h, dut.u_line2.u_divider.clk_h,
-                               dut.u_line1.u_divider.clk_h, dut.u_line0.u_divider.clk_h,
-                               dut.u_divider.clk_h};
-  wire [DIVIDERS-1:0] clk_q = {dut.u_line3.u_divider.clk_q, dut.u_line2.u_divider.clk_q,
-                               dut.u_line1.u_divider.clk_q, dut.u_line0.u_divider.clk_q,
-                               dut.u_divider.clk_q};
+  // The final netlists are flat, so each divider's output is read at the
+  // output pin of its clock mux cell, ahead of the clock tree's buffers.
+  wire [DIVIDERS-1:0] clk_h = {dut.u_line3.\u_divider/u_mux_h/u_ao .Y, dut.u_line2.\u_divider/u_mux_h/u_ao .Y,
+                               dut.u_line1.\u_divider/u_mux_h/u_ao .Y, dut.u_line0.\u_divider/u_mux_h/u_ao .Y,
+                               dut.\u_divider/u_mux_h/u_ao .Y};
+  wire [DIVIDERS-1:0] clk_q = {dut.u_line3.\u_divider/u_mux_q/u_ao .Y, dut.u_line2.\u_divider/u_mux_q/u_ao .Y,
+                               dut.u_line1.\u_divider/u_mux_q/u_ao .Y, dut.u_line0.\u_divider/u_mux_q/u_ao .Y,
+                               dut.\u_divider/u_mux_q/u_ao .Y};
 
   // schedule
   // Each event is a div_sync pulse (kind 0) or the assertion of rst_n
@@ -164,16 +166,16 @@ module check_divider_tb;
   // Each divider's phase register is therefore set to its own state once,
   // so that one realignment starts from dividers that are out of phase.
   task automatic upset_phases();
-    dut.u_divider.\phase[0]_reg .IQN = 1'b0;
-    dut.u_divider.\phase[1]_reg .IQN = 1'b0;
-    dut.u_line0.u_divider.\phase[0]_reg .IQN = 1'b1;
-    dut.u_line0.u_divider.\phase[1]_reg .IQN = 1'b0;
-    dut.u_line1.u_divider.\phase[0]_reg .IQN = 1'b0;
-    dut.u_line1.u_divider.\phase[1]_reg .IQN = 1'b1;
-    dut.u_line2.u_divider.\phase[0]_reg .IQN = 1'b1;
-    dut.u_line2.u_divider.\phase[1]_reg .IQN = 1'b1;
-    dut.u_line3.u_divider.\phase[0]_reg .IQN = 1'b1;
-    dut.u_line3.u_divider.\phase[1]_reg .IQN = 1'b0;
+    dut.\u_divider/phase[0]_reg .IQN = 1'b0;
+    dut.\u_divider/phase[1]_reg .IQN = 1'b0;
+    dut.u_line0.\u_divider/phase[0]_reg .IQN = 1'b1;
+    dut.u_line0.\u_divider/phase[1]_reg .IQN = 1'b0;
+    dut.u_line1.\u_divider/phase[0]_reg .IQN = 1'b0;
+    dut.u_line1.\u_divider/phase[1]_reg .IQN = 1'b1;
+    dut.u_line2.\u_divider/phase[0]_reg .IQN = 1'b1;
+    dut.u_line2.\u_divider/phase[1]_reg .IQN = 1'b1;
+    dut.u_line3.\u_divider/phase[0]_reg .IQN = 1'b1;
+    dut.u_line3.\u_divider/phase[1]_reg .IQN = 1'b0;
   endtask
 
   task automatic report(string text);

@@ -127,7 +127,7 @@ name = "divider_load_bypass"
 build = "sh tests/checks/divider_load_bypass.sh"
 command = "make check-divider"
 says = "dividers out of phase or off their specified edges"
-needs = ["build/flow/results/asap7/ec_line/base/1_2_yosys.v", "build/flow/results/asap7/gomphrena_ec/base/1_2_yosys.v"]
+needs = ["build/flow/results/asap7/ec_line/base/6_final.v", "build/flow/results/asap7/gomphrena_ec/eco/6_final.v"]
 
 [[fault]]
 patch = "tests/checks/pair_toggle_reset.patch"
