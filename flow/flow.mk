@@ -98,6 +98,13 @@ ci-flow: ec_line-gp
 floorplan-check: ec_line-gp
 	$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_3_place_gp
 
+# The same check on the final databases: the routed partition at its
+# utilization target within one point, the top after its ECO
+.PHONY: floorplan-check-final
+floorplan-check-final:
+	$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
+	$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
+
 # Partition abstract (LEF and Liberty per corner) for the top, from
 # PARTITION_STAGE: 6_final for sign-off, an earlier stage to start the top early
 PARTITION_STAGE ?= 6_final
@@ -147,7 +154,17 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/gomphrena_ec/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/gomphrena_ec/eco
 ECO_INPUTS := flow/gomphrena_ec/eco.tcl flow/gomphrena_ec/eco_extract.tcl flow/gomphrena_ec/eco_hold.tcl \
 	constraints/gomphrena_ec.shift.sdc flow/gomphrena_ec/config.mk flow/common.mk
-ECO_SETTINGS := CORNERS="typical fast" ECO_HOLD_BUFFER=12 ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=55 NUM_CORES=12
+# The ECO times shift hold at the fast corner alone, as sign-off does, since
+# the register that the port budgets refer to depends on the corners loaded.
+# Its clock slews at the flops are read there too: on the base database they
+# came within 1 ps of typical's and 3 ps lower at most, well inside the 5 ps
+# between ECO_CLOCK_SLEW and sign-off's limit of 60 ps at typical.
+# ECO_HOLD_BUFFER is 13 ps because the routing that follows the edit took up
+# to 1.3 ps from inputs that got no buffer, which leaves them about 11.5 ps,
+# the margin that function has at the fast corner. Read the same way after
+# the routing, any port input still under ECO_HOLD_MARGIN = 11 ps gets its
+# buffers' regular-Vt twins.
+ECO_SETTINGS := CORNERS=fast ECO_HOLD_BUFFER=13 ECO_HOLD_MARGIN=11 ECO_CLOCK_SLEW=55 NUM_CORES=12
 ECO_ORFS = $(call ORFS,gomphrena_ec) FLOW_VARIANT=eco
 # $(call eco_session,script,log stem,message that ends it)
 eco_session = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gomphrena_ec/$(1) RUN_LOG_NAME_STEM=$(2) \

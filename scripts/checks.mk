@@ -20,18 +20,18 @@ check_newest_db = $(firstword $(wildcard $(call CHECK_FINAL,$(1))/6_final.odb $(
 	$(call CHECK_RESULTS,$(1))/$(stage).odb)))
 
 .PHONY: checks check-divider check-x check-latency check-scan check-scan-ec_line check-scan-gomphrena_ec \
-	check-slvt check-slvt-ec_line check-slvt-gomphrena_ec check-flat
+	check-slvt check-slvt-ec_line check-slvt-gomphrena_ec check-flat check-ir pictures
 
-checks: check-divider check-x check-latency check-scan check-slvt check-flat
+checks: check-divider check-x check-latency check-scan check-slvt check-flat check-ir floorplan-check-final
 
 # Cell models from the kit's Liberty
 $(CELL_MODELS): scripts/liberty_models.py
 	$(PYTHON) scripts/liberty_models.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@
 
-# Divider alignment: the top's synthesized netlist with the partition's linked in
+# Divider alignment: the top's final netlist with the partition's linked in
 check-divider: $(CELL_MODELS)
-	$(PYTHON) scripts/check_divider.py --top-netlist $(call CHECK_RESULTS,gomphrena_ec)/1_2_yosys.v \
-	  --line-netlist $(call CHECK_RESULTS,ec_line)/1_2_yosys.v --cells $(CELL_MODELS) \
+	$(PYTHON) scripts/check_divider.py --top-netlist $(call CHECK_FINAL,gomphrena_ec)/6_final.v \
+	  --line-netlist $(call CHECK_RESULTS,ec_line)/6_final.v --cells $(CELL_MODELS) \
 	  --macros $(CHECK_MACROS) --build $(CHECK_BUILD)/divider --threads $(CHECK_THREADS)
 
 # Four-state reset check of the RTL in Icarus
@@ -73,3 +73,19 @@ check-flat:
 	$(PYTHON) scripts/check_flat.py --top-results $(call CHECK_FINAL,gomphrena_ec) \
 	  --line-results $(call CHECK_RESULTS,ec_line) --constraints $(CHECK_FLAT_CONSTRAINTS) \
 	  --flow-home $(FLOW_HOME) --build $(CHECK_BUILD)/flat --threads $(CHECK_THREADS)
+
+# Layout pictures of the final databases, each unit in its own colour
+PICTURE_BUILD := build/pictures
+pictures:
+	mkdir -p $(PICTURE_BUILD)
+	PICTURE_DB=$(call CHECK_FINAL,ec_line)/6_final.odb PICTURE_OUT=$(PICTURE_BUILD)/ec_line.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	PICTURE_DB=$(call CHECK_FINAL,gomphrena_ec)/6_final.odb PICTURE_OUT=$(PICTURE_BUILD)/gomphrena_ec.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# Static IR drop of both levels added per rail, from their whole sign-off runs.
+# With the top's VSS drop raised to 1.922% in a copy of its report it failed
+# at 2.035%.
+check-ir:
+	$(PYTHON) scripts/check_ir.py --partition build/signoff/ec_line/report.json \
+	  --top build/signoff/gomphrena_ec/report.json
