@@ -13,20 +13,20 @@
 #    at the typical corner against a limit of 60: a leaf buffer left 23 um
 #    from its 15 flops, and two whose flops spread 44 and 62 um from it.
 #    Every buffer whose flops' clock pins read more than ECO_CLOCK_SLEW ps at
-#    a loaded corner moves to the centre of those flops, with the tree's
-#    balance loads on its net.
+#    the fast corner, which the hold step below needs alone, moves to the
+#    centre of those flops, with the tree's balance loads on its net.
 # 2. Hold in scan shift at the fast corner. Shift's port budgets refer to the
 #    mean arrival of every clk_os register, bypassed dividers included, which
 #    is later than function's, and the flow repairs function only. Every
 #    register input that a port drives through buffers alone and that has
-#    less than ECO_HOLD_BUFFER ps of hold in shift (on the base flow's
-#    parasitics) gets a regular-Vt BUFx2 of its own in front of it, placed
-#    beside the register; one adds about 11 ps at the fast corner. Those
-#    inputs have over 250 ps of setup slack in function and over 5 ns in
-#    shift. Last, in eco_hold.tcl and on the new routing's extracted
-#    parasitics, every buffer on a port's path into a register input still
-#    under ECO_HOLD_MARGIN ps takes its regular-Vt twin, which has the same
-#    layout and is slower.
+#    less than ECO_HOLD_BUFFER ps of hold in shift, read as sign-off reads
+#    it at the fast corner, gets regular-Vt BUFx2 cells of its own in front
+#    of it, placed beside the register, as many as bring it to that figure;
+#    one adds about 11 ps at the fast corner. Those inputs have over 250 ps
+#    of setup slack in function and over 5 ns in shift. Last, in
+#    eco_hold.tcl and on the new routing's extracted parasitics, every buffer
+#    on a port's path into a register input still under ECO_HOLD_MARGIN ps
+#    takes its regular-Vt twin, which has the same layout and is slower.
 #
 # Routing: the nets of the moved and the new buffers get new guides from the
 # global router, every other net keeps its guides from the base flow's global
@@ -39,14 +39,47 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# Libraries
+# The kit's clock gates give one CLK to GCLK arc a when condition, and with
+# scan_en held high in shift OpenSTA then passes no rising edge through them.
+# Every gated register went unclocked, and the mean arrival that the shift
+# port budgets refer to moved by several ps. The sequential libraries are
+# read from copies without that condition, as sign-off reads them.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if { [string match "*_SEQ_*" [file tail $lib]] } {
+      set copy $::env(OBJECTS_DIR)/[file tail $lib]
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      if { [regsub -all {(combinational_fall;\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0 } {
+        utl::error FLW 320 "ECO: no clock gate arc condition found in $lib."
+      }
+      set out [open $copy w]
+      puts -nonewline $out $text
+      close $out
+      set lib $copy
+    }
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Parasitics
+# The base flow's SPEF is the extraction that sign-off makes again: OpenRCX
+# with the kit's rules, and the cut resistances that the database holds.
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
-# The port budgets follow the built tree's mean arrival (at_mean_arrival)
+
+# Constraints
+# The port budgets follow the built tree's mean arrival (at_mean_arrival),
+# which takes the register nearest the mean at every loaded corner. The ECO
+# therefore loads the fast corner alone (CORNERS in flow/flow.mk), as
+# sign-off's hold session does, or its reference is another register.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -120,8 +153,7 @@ foreach net [$block getNets] {
     [llength $flops] $followers [expr { [llength $others] - [llength $followers] }] $worst]
 }
 # 2. Register inputs that a port drives through buffers alone, short of
-# ECO_HOLD_BUFFER ps of hold in shift; found before the edit, on the base
-# flow's parasitics. The lowest slack of the loaded corners is the fast one's.
+# ECO_HOLD_BUFFER ps of hold in shift; found before the edit
 proc port_fed { iterm } {
   set net [$iterm getNet]
   while { $net ne "NULL" } {
@@ -185,27 +217,34 @@ foreach move $moves {
     [$driver getName] [expr { (abs($x - $old_x) + abs($y - $old_y)) / double($dbu) }] $flops [llength $followers] $others $worst]
 }
 set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+# An input more than one buffer's 11 ps short of ECO_HOLD_BUFFER gets a chain
+# of them, each new one between the last and the register.
+set hold_buffers {}
 set added 0
 foreach entry $hold_pins {
   lassign $entry iterm slack
-  set name "eco_hold_$added"
-  set buffer [odb::dbInst_create $block $hold_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  if { $buffer eq "NULL" || $net eq "NULL" } {
-    utl::error FLW 317 "ECO: $name or its net exists already."
+  set count [expr { int(ceil(($::env(ECO_HOLD_BUFFER) - $slack) / 11.0)) }]
+  for { set i 0 } { $i < $count } { incr i } {
+    set name "eco_hold_$added"
+    set buffer [odb::dbInst_create $block $hold_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    if { $buffer eq "NULL" || $net eq "NULL" } {
+      utl::error FLW 317 "ECO: $name or its net exists already."
+    }
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $net
+    lassign [$iterm getAvgXY] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend moved_cells $buffer
+    lappend hold_buffers [list $buffer $iterm]
+    incr added
+    utl::info FLW 318 [format "%s (BUFx2_ASAP7_75t_R) in front of %s/%s (%.1f ps)." \
+      $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
   }
-  set old_net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm A] connect $old_net
-  [$buffer findITerm Y] connect $net
-  lassign [$iterm getAvgXY] ok x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend moved_cells $buffer
-  incr added
-  utl::info FLW 318 [format "%s (BUFx2_ASAP7_75t_R) in front of %s/%s (%.1f ps)." \
-    $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -222,9 +261,8 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 utl::info FLW 303 "Leaf buffers moved: [llength $moves]; hold buffers added: $added."
-foreach entry $hold_pins {
-  lassign $entry iterm slack
-  set buffer [$block findInst "eco_hold_[lsearch -exact $hold_pins $entry]"]
+foreach entry $hold_buffers {
+  lassign $entry buffer iterm
   lassign [$buffer getLocation] bx by
   lassign [$iterm getAvgXY] ok x y
   if { abs($bx - $x) + abs($by - $y) > 10 * $dbu } {

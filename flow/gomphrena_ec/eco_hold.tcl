@@ -1,18 +1,41 @@
 # ECO, third session: hold in scan shift at the fast corner (make gomphrena_ec-eco)
 #
 # Reads the routed database of the first session with the parasitics of the
-# second. Shift's port budgets refer to the mean arrival of every clk_os
-# register, bypassed dividers included, which is later than function's, and
-# the flow repairs function only. Every buffer on a port's path into a
-# register input with less than ECO_HOLD_MARGIN ps of hold in shift takes its
-# regular-Vt twin, which has the same layout and is slower, so no wire
-# changes. Those inputs have over 250 ps of setup slack in function. Writes
-# 6_1_fill.odb, from which the flow's final report and GDS merge make
+# second, at the fast corner alone and with the first session's libraries, as
+# sign-off reads shift hold. Shift's port budgets refer to the mean arrival of
+# every clk_os register, bypassed dividers included, which is later than
+# function's, and the flow repairs function only. Every buffer on a port's
+# path into a register input with less than ECO_HOLD_MARGIN ps of hold in
+# shift takes its regular-Vt twin, which has the same layout and is slower, so
+# no wire changes. Those inputs have over 250 ps of setup slack in function.
+# Writes 6_1_fill.odb, from which the flow's final report and GDS merge make
 # 6_final.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Libraries
+# The sequential libraries come from copies without the clock gates' when
+# condition, as in eco.tcl, so that gated registers keep their clock in shift.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if { [string match "*_SEQ_*" [file tail $lib]] } {
+      set copy $::env(OBJECTS_DIR)/[file tail $lib]
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      if { [regsub -all {(combinational_fall;\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0 } {
+        utl::error FLW 320 "ECO: no clock gate arc condition found in $lib."
+      }
+      set out [open $copy w]
+      puts -nonewline $out $text
+      close $out
+      set lib $copy
+    }
+    read_liberty -corner $corner $lib
+  }
+}
 
 read_db $::env(RESULTS_DIR)/6_0_eco_route.odb
 foreach corner $::env(CORNERS) {
@@ -53,10 +76,15 @@ foreach pin [all_registers -data_pins] {
 }
 
 # Buffers between each of them and its port
+# A path from a register keeps its cells. With the clock gates open, gated
+# registers are timed here too, and only the port paths are known to have
+# setup to spare in function.
 set swapped 0
+set port_fed 0
 foreach entry $short {
   lassign $entry name slack
   set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set buffers {}
   while { 1 } {
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -67,16 +95,23 @@ foreach entry $short {
     if { $driver eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
       break
     }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if { $driver ne "NULL" || [llength [$net getBTerms]] == 0 } {
+    continue
+  }
+  incr port_fed
+  foreach driver $buffers {
     set master [[$driver getMaster] getName]
     if { [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin] } {
       $driver swapMaster [$db findMaster $twin]
       incr swapped
       utl::info FLW 300 [format "%s: %s to %s, before %s (%.1f ps)." [$driver getName] $master $twin $name $slack]
     }
-    set net [[$driver findITerm A] getNet]
   }
 }
-utl::info FLW 306 "Register inputs under the margin: [llength $short]; buffers swapped: $swapped."
+utl::info FLW 306 "Register inputs under the margin: [llength $short], $port_fed of them fed from a port; buffers swapped: $swapped."
 report_worst_slack -min -digits 2
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
