@@ -3,7 +3,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_DIR)/flow/common.mk
 
-export NUM_CORES = 6
+export NUM_CORES = 10
 
 export DESIGN_NAME = gomphrena_ec
 export DESIGN_NICKNAME = gomphrena_ec
@@ -66,6 +66,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/gomphrena_ec/cts_prepare.tcl
 export SRAM_MASTERS = $(SRAMS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/gomphrena_ec/cts_finish.tcl
+export SRAM_CLOCK_LEVELS = 3
+export CTS_LEAF_DISTANCE = 20
+export SCAN_REORDER_TCL = $(FLOW_DIR)/gomphrena_ec/scan_reorder.tcl
 export PROJECT_SDC_FILE = $(SDC_FILE)
 # A scan path at the fast corner lost 21 ps of hold between global and
 # detailed routing, more than the partition's margin of 15.

@@ -142,10 +142,15 @@ proc register_leaves { root } {
 }
 
 # SRAM clock pins
-# Each pin gets a leaf buffer of its own beside it, fed from the net above
-# the nearest register leaf of the tree that it was taken from, so the SRAM
-# is clocked with the registers around it. Hung on a leaf itself, the four
-# master RAMs of the centre column all took one leaf and slowed it by 150 ps.
+# Each pin gets a leaf buffer of its own beside it, fed from the tree
+# SRAM_CLOCK_LEVELS buffers above the nearest register leaf of the tree that
+# it was taken from. The SRAM models ask 50 ps of hold on every input (55 ps
+# with the typical view's derate) against about 7 ps for a flop, so an SRAM
+# clocked with the registers around it needed hold buffers on nearly every
+# input, while those inputs have over 300 ps of setup slack. Taken higher up,
+# the SRAM's clock comes early by those levels. Hung on a leaf itself, the
+# four master RAMs of the centre column all took one leaf and slowed it by
+# 150 ps.
 set sram_leaves 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
@@ -166,6 +171,13 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 192 "No register leaf below $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
   }
   set above [[[driver_of $nearest] findITerm A] getNet]
+  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver [driver_of $above]
+    if { $driver == "NULL" || ![is_buffer $driver] } {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+  }
   set sram_net [clock_buffer clkbuf_sram_[incr sram_leaves] $above {} $x $y]
   $iterm connect $sram_net
 }
@@ -173,39 +185,52 @@ global_connect
 detailed_placement
 
 # Leaf buffers away from their registers
-# The builder left a few leaf buffers beside the clock pin, 40 um south of
-# their registers in the band, and those leaves broke the clock slew limit at
-# the typical corner (73 ps against 60). A leaf buffer whose nearest load is
-# more than 25 um away moves to the centre of its loads. Moving every buffer
-# 15 um from that centre (55 of them) spread the leaves over 59 ps, which
-# the balance could not take back.
+# The builder leaves some leaf buffers 25 to 60 um from their flops, at a
+# branch point of its tree (the gated trees' last level among them), and the
+# router takes a leaf net onto M2 and M3 like a signal net, so those flops
+# broke the clock slew limit at the typical corner (61 to 74 ps against 60).
+# Every buffer whose flops' centre is more than CTS_LEAF_DISTANCE um away
+# moves to that centre, with the builder's balance loads (clkload*) on its
+# net; the trunk above it runs on the clock layers. Distances count flops
+# only, since a balance load beside the buffer hid one such leaf. This runs
+# before the balance, which then evens out the latency that the moves shift.
 set moved_leaves 0
 foreach net [$block getNets] {
-  if { ![string match "clknet_leaf_*" [$net getName]] } {
+  if { [$net getSigType] ne "CLOCK" } {
     continue
   }
   set driver [driver_of $net]
-  set loads [loads_of $net]
-  if { $driver == "NULL" || ![is_buffer $driver] || [llength $loads] == 0 } {
+  if { $driver == "NULL" || ![is_buffer $driver] || [lsearch -exact $::divider_cells $driver] >= 0 } {
+    continue
+  }
+  set flops {}
+  set followers {}
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    if { [string match "SDF*" [[$inst getMaster] getName]] } {
+      lappend flops $inst
+    } elseif { [string match "clkload*" [$inst getName]] } {
+      lappend followers $inst
+    }
+  }
+  if { [llength $flops] == 0 } {
     continue
   }
   lassign [centre_of $driver] driver_x driver_y
   set sum_x 0.0
   set sum_y 0.0
-  set nearest ""
-  foreach load $loads {
-    lassign [centre_of [$load getInst]] x y
+  foreach flop $flops {
+    lassign [centre_of $flop] x y
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
-    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
-    if { $nearest eq "" || $distance < $nearest } {
-      set nearest $distance
-    }
   }
-  if { $nearest > 25.0 } {
-    set x [expr { $sum_x / [llength $loads] }]
-    set y [expr { $sum_y / [llength $loads] }]
+  set x [expr { $sum_x / [llength $flops] }]
+  set y [expr { $sum_y / [llength $flops] }]
+  if { abs($x - $driver_x) + abs($y - $driver_y) > $::env(CTS_LEAF_DISTANCE) } {
     $driver setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    foreach follower $followers {
+      $follower setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    }
     incr moved_leaves
   }
 }
@@ -449,6 +474,10 @@ balance_leaves clk_cfg
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan chains in leaf order
+source $::env(SCAN_REORDER_TCL)
 estimate_parasitics -placement
 
 # Setup, then hold with HOLD_SLACK_MARGIN
