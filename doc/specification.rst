@@ -241,3 +241,12 @@ Size
 ----
 
 At its first synthesis with 10 MACs the partition had 32,042 cells: about 2,400 for each MAC with its taps (the MAC, five shadow and five active coefficients, five reference taps and a share of the adder tree) and about 8,000 for the rest, mostly the two half-band stages. 8 MACs give about 27,200, the nearest of the accepted sizes to the estimate of 27,500 instances, so ``MACS_PER_LINE`` is 8. The measured counts are in the run records.
+
+The top was planned at 14,000 instances. Its synthesis gives 19,104 cells, and the engine alone takes 16,221 of them: five MACs of 1,576 cells each, the master port with 3,446, the reference reader with 2,286 and the engine's own control with 2,609. The other 2,883 cells are the register block and its server (831), the four relays (1,084), the four error captures (508), the port registers (325) and the divider, reset and RAM wrappers. The plan's figure was an estimate made before the RTL, so the top's planned size is now the measured one, 19,104 cells at synthesis, against the ceiling of 28,000. Nothing is padded or cut to meet the plan.
+
+Outline
+-------
+
+The partition is 2:1 tall at 58% utilization once routed, counting its cells, taps, clock tree and buffers over the core. The core is sized from the scan-swapped netlist, which is known before placement, with the growth measured on a routed partition. In r05, the scan-swapped netlist held 3,545.9 um2 of cells and the routed partition 3,751 um2, a growth of 5.8%. At 58% that gives a core of 3,545.9 x 1.058 / 0.58 = 6,468 um2. With a margin of 1.08 um on each side, the die is w by 2w with (w - 2.16)(2w - 2.16) = 6,468, so w = 58.49 um. On the placement grid (0.432 um across, 0.54 um up) the nearest point is 58.320 x 116.640 um, a die of 6,802 um2 and a core of 6,429 um2, for 58.3% once routed. The specification's limit on the die is 6,900 um2.
+
+From global placement to the routed partition the cells grew by 9.3% in r05 (3,430.8 to 3,749.5 um2), so a placed partition must be at least (58 - 1)% / 1.093 = 52.2% full for the routed one to land within a point of 58%. Our floorplan check holds the routed partition to 57% to 59% and the placed one to 52.2% to 59%.
