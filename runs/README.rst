@@ -116,3 +116,23 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - 72.5%, 26,289 cells
      - `r10 <r10_top_hold_buffers.rst>`_
+   * - r11
+     - ``ec_line`` on the specified outline
+     - rebuilt from the floorplan at 58.320 x 116.640 um, routed, GDS, views; sign-off PASS with the die goal
+     - +47.6 (sign-off)
+     - 0
+     - +10.1 (shift, FF)
+     - 0
+     - 0
+     - 6,802.4 um2, 58.0% routed
+     - `r11 <r11_partition_outline.rst>`_
+   * - r12
+     - ``gomphrena_ec`` on r11's partition
+     - rebuilt from synthesis with the new clock step (leaf rule, SRAM clocks, scan reorder), ECO read as sign-off reads it, GDS; sign-off PASS
+     - +42.4 (sign-off)
+     - 0
+     - +9.2 (shift, FF)
+     - 0
+     - 0
+     - 269.568 x 170.640 um, 71.8%, 24,687 cells
+     - `r12 <r12_top_rebuilt.rst>`_
