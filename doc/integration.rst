@@ -41,7 +41,7 @@ The SRAMs are the kit's ``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fake
 Outline and pins
 ----------------
 
-The block is 281.664 um wide and 177.120 um tall, and routes on M2 to M7. The chip's routing may cross it on M8 and above only.
+The block is 269.568 um wide and 170.640 um tall (run r12), and routes on M2 to M7. Its four partitions are 58.320 x 116.640 um each (run r11), in a row with 8 um channels on a band 48 um tall. The chip's routing may cross it on M8 and above only.
 
 All converter and output buses are on the south edge, on M5, in the modem core's order: ``in_adc``, ``in_ref``, ``in_strobe`` and ``div_sync`` in the west half, ``clk_os`` at the centre, then ``out_data`` and ``out_valid`` in the east half, each bus with bit 0 to the west. The register port, both resets, ``clk_cfg`` and the test pins are on the west edge, on M4. ``flow/pin_order.tcl`` holds the south order, and the pin table gives every position.
 
@@ -50,7 +50,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are vertical M7 straps over the whole block (0.544 um wide, one pair every 10.8 um), which the abstract lists as the supply pins. The chip's grid should land on every strap from M8.
 
-The specification shares the 2% static drop per rail between the levels: 1.2% for the top and 0.8% for each partition. The top's figure (1.02%, run r10) was computed with the supply ideal at every M7 strap, so the drop of the chip's grid above M7 is not in it and must come out of the chip's own budget. The partition's drop (0.115%, run r05) adds to the top's. The block draws about 105.5 mW at the typical corner on the testbench's workload (run r10).
+The specification shares the 2% static drop per rail between the levels: 1.2% for the top and 0.8% for each partition. The top's figure (1.07% on VSS, 1.02% on VDD, run r12) was computed with the supply ideal at every M7 strap, so the drop of the chip's grid above M7 is not in it and must come out of the chip's own budget. The partition's drop (0.111%, run r11) adds to the top's, which gives 1.18% on VSS and 1.12% on VDD for the block (``make check-ir``). The block draws about 105.3 mW at the typical corner on the testbench's workload (run r12).
 
 Clocks
 ------
@@ -73,7 +73,7 @@ Clocks
 
 ``clk_h`` and ``clk_q`` are made inside the block from ``clk_os`` by five dividers in phase, so the chip delivers ``clk_os`` alone. The modem's own divided clocks are brought into phase with the block's by a ``div_sync`` pulse: after a load at ``clk_os`` edge tL, ``clk_q`` rises at tL+4, tL+8 and so on (see the specification, Clocks and divider). Pulse ``div_sync`` after every reset, and whenever the modem realigns its own dividers.
 
-The insertion delay from the ``clk_os`` pin to the registers is 487.0 ps, and 501.4 ps through a divider, against the specification's 600 and 715 ps (flat timing at the slow corner, run r10). The chip's clock tree must balance the modem's clocks against these figures.
+The insertion delay from the ``clk_os`` pin to the registers is 478.0 ps, and 486.3 ps through a divider, against the specification's 600 and 715 ps (flat timing at the slow corner, run r12). The chip's clock tree must balance the modem's clocks against these figures.
 
 Port timing
 -----------
@@ -114,7 +114,7 @@ Both resets must be asserted at power-up, because the engine's copy of CONTROL a
 Scan
 ----
 
-With ``test_mode`` high, every divided clock is replaced by ``clk_os``, and with ``scan_en`` high every scan flip-flop shifts. There are 19 chains, each on one clock, with the lengths below from the final netlists (runs r08 and r10). ASAP7's scan flip-flop has an inverted output, so some chains invert from ``scan_in`` to ``scan_out``.
+With ``test_mode`` high, every divided clock is replaced by ``clk_os``, and with ``scan_en`` high every scan flip-flop shifts. There are 19 chains, each on one clock, with the lengths below from the final netlists (runs r11 and r12; the top's chains are stitched again in the order of the built tree). ASAP7's scan flip-flop has an inverted output, so some chains invert from ``scan_in`` to ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -145,5 +145,5 @@ The clock gates' test enables are on ``scan_en``, and no chain ends on a synchro
 Known limits
 ------------
 
-* Hold in scan shift at the fast corner is +9.7 ps at the block's ports (run r10), on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
-* The top holds 19,104 cells after synthesis against the specification's estimate of 14,000 (under its ceiling of 28,000).
+* Hold in scan shift at the fast corner is +9.2 ps at the block's ports (run r12, +15.5 ps in function), on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
+* The top holds 19,104 cells after synthesis, which the specification now plans for (under its ceiling of 28,000), and 24,687 in its final netlist.
