@@ -36,6 +36,8 @@ Views
      - ``gomphrena_ec.pins.csv``
      - every pin with its side, layer and position
 
+The partition's set has the same files under ``ec_line``. Its Liberty views hold one clock, ``clk_os``, because a timing model cannot carry a clock generated inside the block: the coefficient port (``coef_valid``, ``coef_addr``, ``coef_data``, ``coef_last``), which the partition captures on ``clk_h``, and the line outputs (``out_data``, ``out_valid``), which it launches on ``clk_q``, are timed against ``clk_os`` at the boundary, in one period where the real paths have two and four. The top's flow and sign-off read the partition through these views, which is stricter than the design needs on those ports. The flat run (``make check-flat``) reads both netlists with their parasitics and the generated clocks, and gives the real figures across the hierarchy.
+
 The SRAMs are the kit's ``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram7_64x28``. They are abstracts with a typical timing view only, so every figure that depends on them is an estimate (their timing carries 10% derate each way, and their power is the specification's 2 mW per two-port and 1 mW per single-port macro).
 
 Outline and pins
