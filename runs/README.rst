@@ -136,3 +136,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - 269.568 x 170.640 um, 71.8%, 24,687 cells
      - `r12 <r12_top_rebuilt.rst>`_
+   * - r13
+     - both levels, release 1.0
+     - ``make release`` on a clean clone of ``c8982a9``, then ``make handoff``; sign-off PASS at both levels with the release bars, our checks pass, every figure equal to r11's and r12's
+     - ec_line +47.6; top +42.4 (sign-off)
+     - 0
+     - ec_line +10.1; top +9.2 (shift, FF)
+     - 0
+     - 0
+     - as r11 and r12
+     - `r13 <r13_release_1_0.rst>`_

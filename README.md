@@ -6,7 +6,7 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 *`gomphrena_ec` routed, final database of run r12: the four `ec_line` partitions (green) over the band that holds the SRAMs (blue), the LMS engine (yellow), the captures (cyan), the relays (magenta), the register block (dark magenta), the port registers (dark green) and the divider and reset (red), with the south and west pins and a 50 um ruler.*
 
-Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met (28 checks, [r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on that partition, gives SIGNOFF PASS (30 checks, [r12](runs/r12_top_rebuilt.rst)). Nothing stands in `signoff/pending`. The top's clock step now moves the leaf buffers that sat far from their flops, clocks each SRAM three tree levels early and stitches the scan chains again in the order of the built tree, so its final database comes from the flow with one ECO that only buffers the port inputs short of hold in scan shift, read as sign-off reads them. Our own checks pass on the final databases, the divider simulation on the final netlists among them. The figures below name the run that made each one; those of r11 and r12 come from the commit that records r12. Release 1.0 has not been made: its clean-checkout run is still to come (see Open items).
+Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met (28 checks, [r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on that partition, gives SIGNOFF PASS (30 checks, [r12](runs/r12_top_rebuilt.rst)). Nothing stands in `signoff/pending`. The top's clock step now moves the leaf buffers that sat far from their flops, clocks each SRAM three tree levels early and stitches the scan chains again in the order of the built tree, so its final database comes from the flow with one ECO that only buffers the port inputs short of hold in scan shift, read as sign-off reads them. Our own checks pass on the final databases, the divider simulation on the final netlists among them. The figures below name the run that made each one; r13, the clean-checkout run of release 1.0 (commit `c8982a9`), gave every figure of r11 and r12 again (see Release 1.0).
 
 ## Targets
 
@@ -32,6 +32,10 @@ Both levels are signed off in both modes (`func`, `shift`) on the specified part
 | Top outline | partitions in a row, channels at most 12 um | 269.568 x 170.640 um, 8 um channels, 71.8% | r12 |
 
 `MACS_PER_LINE` is 8, set from the first synthesis count ([r01](runs/r01_first_synthesis.rst)).
+
+## Release 1.0
+
+Release 1.0 is commit `c8982a9` ("README and integration notes from r11 and r12"). Its run is [r13](runs/r13_release_1_0.rst): `make release` on a clean clone of that commit with an empty `build/`, then `make handoff` in the same clone. It took 121 minutes on the 15-core design machine and gave SIGNOFF PASS at both levels with the release bars (`ec_line` 29 checks, `gomphrena_ec` 31, `record` among them), and every one of our checks passed, the divider simulation on the final netlists among them. Every figure of both sign-off reports and of our checks equals that of r11 and r12; the record lists the checksums of the release's databases and views. The hand-off views (`build/handoff/ec_line`, `build/handoff/gomphrena_ec`) are build results: `make release` and then `make handoff` on commit `c8982a9` make them again. The open items below are open in release 1.0.
 
 ## RTL freeze
 
@@ -71,7 +75,6 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 
 ## Open items
 
-- Release 1.0: `make release` on a clean clone of the release commit, then `make handoff`, has not been run on this state. The last clean-checkout run ([r09](runs/r09_clean_release.rst)) was on the old outline. The hand-off views in `build/handoff` are written from the final databases of r11 and r12 by `make handoff`.
 - Shift hold at the fast corner is +9.2 ps at the top's port inputs, against +15.5 ps in function. The ECO now reads those paths exactly as sign-off does, but its routing took up to 5.6 ps from the buffered inputs and the regular-Vt swaps ran out; a second buffering pass after the ECO's routing was not tried.
 - The flow's repair still puts about 4,100 hold buffers into the top (5,725 before r12). Most sit on scan hops inside one clock leaf, which the 25 ps hold margin buffers once each.
 - The top's worst setup path is now a partition's scan output in function (+42.4 ps), which crosses the band to the south pins.
