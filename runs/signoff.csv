@@ -18,11 +18,11 @@ gomphrena_ec,core_area_um2,45761.7
 gomphrena_ec,die_area_um2,45999.1
 gomphrena_ec,excepted_endpoints,292
 gomphrena_ec,exceptions,20
-gomphrena_ec,hold_slack_ns,0.011465
+gomphrena_ec,hold_slack_ns,0.009232
 gomphrena_ec,max_delays_ns,12.8306
 gomphrena_ec,period_ns,0.94354
-gomphrena_ec,power_mw,105.283
-gomphrena_ec,setup_slack_ns,0.034652
+gomphrena_ec,power_mw,105.284
+gomphrena_ec,setup_slack_ns,0.042414
 gomphrena_ec,synth_cells,19104
 gomphrena_ec,timed_endpoints,12093
-gomphrena_ec,wire_length_um,189624
+gomphrena_ec,wire_length_um,190001

@@ -30,21 +30,12 @@
 #
 # Routing: the nets of the moved and the new buffers get new guides from the
 # global router, every other net keeps its guides from the base flow's global
-# routing, and every data net is routed again in detail from those guides.
-# The clock nets keep their wires, except those of the moved buffers. Three
-# earlier forms failed. Routing only the changed nets around the others'
-# wires left 235 violations: in a session that reads a routed database the
-# global router counts no wire already there, and it led the changed nets
-# through full channels. Routing every net again from a new global routing
-# moved clock nets, and hold in function then missed by 25 ps at the fast
-# corner. Routing the clock nets again on their old guides rewired 312 of
-# the 612 clock nets in release 1.0's ECO and moved the top's clock
-# latencies by several ps either way: the port registers' clock came 5.1 ps
-# later, so every port input lost 4 to 6 ps of hold in shift, buffered or
-# not (the worst, in_ref[20], had no ECO buffer: 13.5 ps before, 9.2 after),
-# and the partitions' clock came 5.4 ps earlier. With their wires kept, the
-# router still rewired 73 clock nets where it needed their room, and the
-# latencies stayed near the base flow's (run r14).
+# routing, and all signal wires are routed again in detail from those guides. Two earlier
+# forms failed. Routing only the changed nets around the others' wires left
+# 235 violations: in a session that reads a routed database the global
+# router counts no wire already there, and it led the changed nets through
+# full channels. Routing every net again from a new global routing moved
+# clock nets, and hold in function then missed by 25 ps at the fast corner.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -280,28 +271,10 @@ foreach entry $hold_buffers {
   }
 }
 
-# Every data wire goes, and the wires of the moved buffers' clock nets; the
-# guides stay. The clock tree keeps its wires, and with them its latencies.
-set changed_clock_nets [dict create]
-foreach inst $moved_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-      dict set changed_clock_nets [$net getName] 1
-    }
-  }
-}
+# Every signal wire goes; the guides stay
 set unwired 0
-set kept_clock 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
-    continue
-  }
-  if { [$net getSigType] eq "CLOCK" && ![dict exists $changed_clock_nets [$net getName]] } {
-    if { [$net getWire] eq "NULL" } {
-      utl::error FLW 321 "ECO: clock net [$net getName] has no wire to keep."
-    }
-    incr kept_clock
     continue
   }
   if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
@@ -313,7 +286,7 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
-utl::info FLW 304 "Nets unwired for detailed routing: $unwired; clock nets that keep their wires: $kept_clock."
+utl::info FLW 304 "Nets unwired for detailed routing: $unwired."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
