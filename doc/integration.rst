@@ -147,5 +147,6 @@ The clock gates' test enables are on ``scan_en``, and no chain ends on a synchro
 Known limits
 ------------
 
-* Hold in scan shift at the fast corner is +9.2 ps at the block's ports (run r12, +15.5 ps in function), on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
+* Hold in scan shift at the fast corner is +9.2 ps at the block's ports in sign-off (runs r12 and r13, +15.5 ps in function), and +9.1 ps in the flat run, from ``scan_in[0]`` into the first chain flop of line 0, on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
+* The block's Liberty views, like the partition's, are written without on-chip variation. On the paths from the top's ports into a partition, the top's reading through the partition's view was about 10 ps better than the flat run's (run r14). The figures above are the flat ones where they differ; a chip-level hold check through ``gomphrena_ec_fast.lib`` should keep that much margin on the scan inputs.
 * The top holds 19,104 cells after synthesis, which the specification now plans for (under its ceiling of 28,000), and 24,687 in its final netlist.

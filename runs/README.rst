@@ -146,3 +146,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - as r11 and r12
      - `r13 <r13_release_1_0.rst>`_
+   * - r14
+     - ``gomphrena_ec`` ECO, trial on r13's databases
+     - cause of the ECO's shift hold loss (clock nets routed again); trial with the clock wires kept: sign-off PASS, our checks pass, flat shift hold +3.8 ps; reverted
+     - +34.7 (sign-off); flat +23.2
+     - 0
+     - +11.5 (shift, FF, sign-off); flat +3.8
+     - 0
+     - 0
+     - as r12
+     - `r14 <r14_eco_clock_wires.rst>`_

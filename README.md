@@ -75,8 +75,9 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 
 ## Open items
 
-- Shift hold at the fast corner is +9.2 ps at the top's port inputs, against +15.5 ps in function. The ECO now reads those paths exactly as sign-off does, but its routing took up to 5.6 ps from the buffered inputs and the regular-Vt swaps ran out; a second buffering pass after the ECO's routing was not tried.
+- Shift hold at the fast corner is +9.2 ps at the top's port inputs in sign-off, against +15.5 ps in function, and +9.1 ps in the flat run (`scan_in[0]` into line 0's first chain flop). The cause is the ECO's routing, which routes the clock nets again with the rest and so moves the top's clock latencies by several ps either way: in release 1.0 it rewired 312 of the 612 clock nets, the port registers' clock came 5.1 ps later and the partitions' about 5 ps earlier ([r14](runs/r14_eco_clock_wires.rst)). A trial that kept the clock nets' wires gave +11.5 ps in sign-off but +3.8 ps in the flat run, and flat setup fell from +31.1 to +23.2 ps, since the partitions' clock went back to the base flow's; it was reverted. An ECO that routes only the nets it changes was not tried.
+- The top's sign-off reads hold into a partition through the partition's Liberty view about 10 to 12 ps better than the flat run reads the same path (+18.8 against +9.1 ps on `scan_in[0]` in r13): the views are written without on-chip variation (r14). `make check-flat` holds those paths to no negative slack; sign-off's top run alone would not show them.
 - The flow's repair still puts about 4,100 hold buffers into the top (5,725 before r12). Most sit on scan hops inside one clock leaf, which the 25 ps hold margin buffers once each.
-- The top's worst setup path is now a partition's scan output in function (+42.4 ps), which crosses the band to the south pins.
+- The top's worst setup path is a partition's scan output in function (+42.4 ps), which crosses the band to the south pins. About 6 ps of that margin came from the ECO's rewiring of the partitions' clock (r14): the base flow's database read +36.0 ps.
 - Mutant survivors and their analysis are in the verification plan. Those left are argued equivalent there, or are a timing fault that `make check-divider` catches.
 - Weaknesses seen here: the flat check reads shift hold from the top's own registers with the scan enable held on the scan flops rather than at the port, so it does not stand in for sign-off there. The ECO's clock gate fix depends on the kit's exact arc text (it stops if it finds none). The flow's stage stamps cover project files only, so a change of the kit's files redoes nothing. The partition's placed-stage floor in our floorplan check rests on the growth measured in one run (r05).
