@@ -64,7 +64,7 @@ The detailed router still rewired 73 of the 612 clock nets where it needed their
      - +18.8
      - +15.7
 
-Release 1.0's ECO had rewired the partitions' clock nets and brought the partitions' clock about 5 ps earlier (``clkbuf_partitions_west`` 68.8 to 64.4 ps in the flat run). That gave the partitions' scan outputs their +42.4 ps of setup, and the top's ports into the partitions their flat hold. With the clock wires kept, the partitions' clock is the base flow's again, and both figures fall back: the flat shift hold from ``scan_in[0]`` into line 0's first chain flop went from +9.1 to +3.8 ps. The trial trades 2.3 ps of sign-off's smallest margin for 5.3 ps of the flat one, so it was reverted (commit ``e2c7f04``), together with the figures it had recorded.
+Release 1.0's ECO had rewired the partitions' clock nets and brought the partitions' clock about 5 ps earlier (``clkbuf_partitions_west`` 68.8 to 64.4 ps in the flat run). That gave the partitions' scan outputs their +42.4 ps of setup, and the top's ports into the partitions their flat hold. With the clock wires kept, the partitions' clock is the base flow's again, and both figures fall back: the flat shift hold from ``scan_in[0]`` into line 0's first chain flop went from +9.1 to +3.8 ps. The trial trades 2.3 ps of sign-off's smallest margin for 5.3 ps of the flat one, so it was reverted (commit ``e2c7f04``), together with the figures it had recorded. A clean release run of the trial's commit had been started beside the checks; it was stopped during the partition's flow once the flat figures were read, and nothing of it is reported.
 
 What the trial showed besides
 -----------------------------
