@@ -35,7 +35,7 @@ Both levels are signed off in both modes (`func`, `shift`) on the specified part
 
 ## Release 1.0
 
-Release 1.0 is commit `c8982a9` ("README and integration notes from r11 and r12"). Its run is [r13](runs/r13_release_1_0.rst): `make release` on a clean clone of that commit with an empty `build/`, then `make handoff` in the same clone. It took 121 minutes on the 15-core design machine and gave SIGNOFF PASS at both levels with the release bars (`ec_line` 29 checks, `gomphrena_ec` 31, `record` among them), and every one of our checks passed, the divider simulation on the final netlists among them. Every figure of both sign-off reports and of our checks equals that of r11 and r12; the record lists the checksums of the release's databases and views. The hand-off views (`build/handoff/ec_line`, `build/handoff/gomphrena_ec`) are build results: `make release` and then `make handoff` on commit `c8982a9` make them again. The open items below are open in release 1.0.
+Release 1.0 is commit `c8982a9` ("README and integration notes from r11 and r12"). Its run is [r13](runs/r13_release_1_0.rst): `make release` on a clean clone of that commit with an empty `build/`, then `make handoff` in the same clone. It took 121 minutes on the 15-core design machine and gave SIGNOFF PASS at both levels with the release bars (`ec_line` 29 checks, `gomphrena_ec` 31, `record` among them), and every one of our checks passed, the divider simulation on the final netlists among them. Every figure of both sign-off reports and of our checks equals that of r11 and r12; the record lists the checksums of the release's databases and views. The hand-off views (`build/handoff/ec_line`, `build/handoff/gomphrena_ec`) are build results: `make release` and then `make handoff` on commit `c8982a9` make them again. The commits after `c8982a9` change records and documents only: a trial change of the ECO after the release was reverted ([r14](runs/r14_eco_clock_wires.rst)), so the flow, constraints and RTL on main are release 1.0's. The open items below are open in release 1.0.
 
 ## RTL freeze
 
