@@ -23,3 +23,11 @@ create_clock -name clk_os -period $period_os [get_ports clk_os]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from B1 -to Y [get_cells {u_divider/u_mux_h/u_ao u_divider/u_mux_q/u_ao}]
+
+# On-chip variation
+# As in each mode's constraints. write_timing_model sets the derates aside,
+# and flow/write_views.tcl moves the model's check arcs by what they cost.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05

@@ -115,13 +115,16 @@ partition_step_6_final := finish
 
 # One session per corner, from the views' own constraints (flow/write_views.tcl)
 .PHONY: ec_line-abstract
-# The views are written again only when their source database is newer or
-# another stage's, since the top's flow takes newer views for a change.
+# The views are written again only when their source database is newer,
+# another stage's, or their script or constraints changed, since the top's
+# flow takes newer views for a change.
 VIEWS_SOURCE_FILE := $(call FLOW_RESULTS,ec_line)/views_source.txt
+VIEWS_INPUTS := flow/write_views.tcl constraints/ec_line.views.sdc
 ec_line-abstract:
 	$(MAKE) ec_line-$(partition_step_$(PARTITION_STAGE))
 	@source_db=$(call FLOW_RESULTS,ec_line)/$(PARTITION_STAGE).odb; \
-	if [ "$$(cat $(VIEWS_SOURCE_FILE) 2>/dev/null)" = "$(PARTITION_STAGE)" ] && \
+	views_stamp="$(PARTITION_STAGE) $$(cat $(VIEWS_INPUTS) | sha1sum | cut -c1-40)"; \
+	if [ "$$(cat $(VIEWS_SOURCE_FILE) 2>/dev/null)" = "$$views_stamp" ] && \
 	   [ -z "$$(find $$source_db -newer $(call FLOW_RESULTS,ec_line)/ec_line_fast.lib 2>/dev/null)" ] && \
 	   [ -f $(call FLOW_RESULTS,ec_line)/ec_line_fast.lib ]; then \
 	  echo "ec_line views of $(PARTITION_STAGE) are up to date"; \
@@ -129,7 +132,7 @@ ec_line-abstract:
 	  rm -f $(VIEWS_SOURCE_FILE) && \
 	  $(foreach corner,slow typical fast,$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) &&) \
-	  echo $(PARTITION_STAGE) > $(VIEWS_SOURCE_FILE); \
+	  echo "$$views_stamp" > $(VIEWS_SOURCE_FILE); \
 	fi
 
 $(PARTITION_ABSTRACT):

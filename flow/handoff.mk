@@ -1,20 +1,24 @@
 # Hand-off views of each level: make handoff, or make LEVEL-handoff
 #
 # build/handoff/LEVEL holds the GDS, the abstract LEF, Liberty for each
-# corner, the netlist, the SPEF, the SDC for each mode and the pin order,
+# corner (at the top, for each mode too), the netlist, the SPEF, the SDC for each mode and the pin order,
 # all from the final database.
 
 HANDOFF_DIR = build/handoff/$(1)
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+# The partition has function views only, which the top's flow and sign-off
+# read in both modes; the top has a view for each mode and corner.
+handoff_libs = $(if $(filter gomphrena_ec,$(1)),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib))
 # Each level's final results: the top's from its ECO variant
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/$(1)/$(if $(filter gomphrena_ec,$(1)),eco,base)
 
-# Views of the final database, one session per corner
+# Views of the final database, one session per mode and corner
 .PHONY: gomphrena_ec-views
 gomphrena_ec-views: gomphrena_ec-eco
-	$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=6_final CORNERS=$(corner) \
-	  VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.sdc &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) VIEWS_SOURCE=6_final \
+	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc &&)) true
 
 .PHONY: ec_line-views
 ec_line-views: ec_line-abstract
@@ -27,15 +31,14 @@ ec_line-handoff gomphrena_ec-handoff: %-handoff: %-views
 	mkdir -p $(call HANDOFF_DIR,$*)
 	cp $(call FLOW_FINAL,$*)/6_final.gds $(call HANDOFF_DIR,$*)/$*.gds
 	cp $(call FLOW_FINAL,$*)/$*.lef $(call HANDOFF_DIR,$*)/$*.lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(call FLOW_FINAL,$*)/$*_$(corner).lib $(call HANDOFF_DIR,$*)/$*_$(corner).lib &&) true
+	$(foreach view,$(call handoff_libs,$*),cp $(call FLOW_FINAL,$*)/$(view) $(call HANDOFF_DIR,$*)/$(view) &&) true
 	cp $(call FLOW_FINAL,$*)/6_final.v $(call HANDOFF_DIR,$*)/$*.v
 	cp $(call FLOW_FINAL,$*)/6_final.spef $(call HANDOFF_DIR,$*)/$*.spef
 	cp constraints/$*.func.sdc $(call HANDOFF_DIR,$*)/$*.func.sdc
 	cp constraints/$*.shift.sdc $(call HANDOFF_DIR,$*)/$*.shift.sdc
 	$(call ORFS,$*) run RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=pin_table \
 	  PIN_TABLE_DB=$(call FLOW_FINAL,$*)/6_final.odb PIN_TABLE_OUT=$(CURDIR)/$(call HANDOFF_DIR,$*)/$*.pins.csv
-	@for file in gds lef v spef func.sdc shift.sdc pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib); do \
-	  view=$$(ls $(call HANDOFF_DIR,$*)/$*[._]$$file 2>/dev/null); \
-	  if [ ! -s "$$view" ]; then echo "handoff: $* has no $$file view"; exit 1; fi; \
+	@for file in $*.gds $*.lef $*.v $*.spef $*.func.sdc $*.shift.sdc $*.pins.csv $(call handoff_libs,$*); do \
+	  if [ ! -s $(call HANDOFF_DIR,$*)/$$file ]; then echo "handoff: $* has no $$file"; exit 1; fi; \
 	done
 	@ls -l $(call HANDOFF_DIR,$*)

@@ -1,4 +1,4 @@
-# gomphrena_ec, constraints for the hand-off timing views (ps, fF)
+# gomphrena_ec, function mode constraints for the hand-off timing views (ps, fF)
 
 set period_os 943.54
 set period_cfg 10000
@@ -15,3 +15,14 @@ create_clock -name clk_cfg -period $period_cfg [get_ports clk_cfg]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from B1 -to Y [get_cells {u_divider/u_mux_h/u_ao u_divider/u_mux_q/u_ao}]
+
+# On-chip variation
+# As in each mode's constraints. write_timing_model sets the derates aside,
+# and flow/write_views.tcl moves the model's check arcs by what they cost.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
