@@ -23,8 +23,14 @@ gomphrena_ec-views: gomphrena_ec-eco
 .PHONY: ec_line-views
 ec_line-views: ec_line-abstract
 
+# Checksums of the hand-off and both final databases. The GDS and SPEF
+# writers stamp the date, so their sums leave it out (scripts/release_sums.py)
+# and a rebuild from the same commit gives the same list.
 .PHONY: handoff ec_line-handoff gomphrena_ec-handoff
 handoff: ec_line-handoff gomphrena_ec-handoff
+	$(PYTHON) scripts/release_sums.py --out build/handoff/SHA256SUMS --root build \
+	  build/handoff/ec_line/* build/handoff/gomphrena_ec/* \
+	  $(call FLOW_FINAL,ec_line)/6_final.odb $(call FLOW_FINAL,gomphrena_ec)/6_final.odb
 
 ec_line-handoff gomphrena_ec-handoff: %-handoff: %-views
 	rm -rf $(call HANDOFF_DIR,$*)
