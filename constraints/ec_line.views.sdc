@@ -16,6 +16,14 @@ set period_os 943.54
 # that cell's delay into every arc, and the top times its own clock driver.
 create_clock -name clk_os -period $period_os [get_ports clk_os]
 
+# The model is characterised at the clock slew that the top's tree gives the
+# partition's pin, from 36 to 38 ps at the slow corner, 29 to 30 at typical
+# and 25 to 27 at fast (run r13). At an ideal edge every arc came about 9 ps
+# earlier at the slow corner, the first clock buffer's delay, which made the
+# views optimistic on the outputs and on hold at the inputs.
+set clock_transition [dict get {slow 37 typical 29 fast 26} $::env(CORNERS)]
+set_input_transition $clock_transition [get_ports clk_os]
+
 # Test controls
 # test_mode and scan_en are low in function, so each divider gate follows its
 # enable and each clock mux passes its gate. The bypass arc of each mux is

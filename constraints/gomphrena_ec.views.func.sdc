@@ -11,6 +11,12 @@ set period_cfg 10000
 create_clock -name clk_os -period $period_os [get_ports clk_os]
 create_clock -name clk_cfg -period $period_cfg [get_ports clk_cfg]
 
+# The models are characterised at the clock slews that the mode's own
+# constraints give the pins with their BUFx4 driving cells (run r13).
+set clock_transitions [dict get {slow {37 18} typical {27 12} fast {22 10}} $::env(CORNERS)]
+set_input_transition [lindex $clock_transitions 0] [get_ports clk_os]
+set_input_transition [lindex $clock_transitions 1] [get_ports clk_cfg]
+
 # Test controls
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

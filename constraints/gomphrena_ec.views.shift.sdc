@@ -9,6 +9,12 @@ set period_shift 10000
 create_clock -name clk_os -period $period_shift [get_ports clk_os]
 create_clock -name clk_cfg -period $period_shift [get_ports clk_cfg]
 
+# The models are characterised at the clock slews that the mode's own
+# constraints give the pins with their BUFx4 driving cells (run r13).
+set clock_transitions [dict get {slow {37 18} typical {27 12} fast {22 10}} $::env(CORNERS)]
+set_input_transition [lindex $clock_transitions 0] [get_ports clk_os]
+set_input_transition [lindex $clock_transitions 1] [get_ports clk_cfg]
+
 # Test controls
 # test_mode and scan_en are high in shift, so each clock mux passes clk_os
 # and every scan flop takes SI. The gated arc of each mux is disabled, as the
