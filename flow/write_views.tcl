@@ -36,13 +36,16 @@ append view_name _$corner
 set nominal_lib $::env(OBJECTS_DIR)/${view_name}.nominal.lib
 write_timing_model -scene $corner $nominal_lib
 
-# Check arcs with on-chip variation
-# write_timing_model times the block with every set_timing_derate set aside,
-# so its setup and hold arcs are nominal (on this tool a model written with
-# and without the derates is the same file). Each check arc is moved here by
-# the slack that its pin loses when the views' derates apply, read at zero
-# input delay on the arc's clock. The clock-to-output arcs stay nominal,
-# because the reader's own cell derate scales them.
+# Check arcs
+# write_timing_model times the block with every set_timing_derate set aside
+# and at an ideal input edge, and writes one scalar per check arc (on this
+# tool a model written with and without the derates is the same file). Our
+# arcs come from this session instead, with the views' derates on: for each
+# input transition of the table, the worst slack of each pin at zero input
+# delay on the arc's clock gives the setup (period less slack) or hold (less
+# slack) constraint. The clock-to-output arcs stay the writer's, because the
+# reader's own cell derate scales them.
+set input_transitions {0 10 20 40 80 160}
 set clock_of_port {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -58,82 +61,101 @@ foreach port $data_inputs {
 # The inputs are launched on the capture clock alone, since no common
 # period of clk_os and clk_cfg exists.
 set launch_clock ""
-proc worst_check_slack { port clock edge min_max } {
+proc check_constraint { port clock edge check } {
   global data_inputs launch_clock
   if { $clock ne $launch_clock } {
     set_input_delay 0 -clock $clock $data_inputs
     set launch_clock $clock
   }
+  set min_max [expr { $check eq "setup" ? "max" : "min" }]
   set path_ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $min_max \
     -group_path_count 1 -endpoint_path_count 1]
   if { [llength $path_ends] == 0 } {
-    return ""
+    utl::error FLW 174 "Views: [get_full_name $port] has a $check arc on [get_name $clock] but no $edge path to it."
   }
-  return [get_property [lindex $path_ends 0] slack]
+  set slack [get_property [lindex $path_ends 0] slack]
+  if { $check eq "setup" } {
+    return [expr { [get_property $clock period] - $slack }]
+  }
+  return [expr { -$slack }]
 }
 
-# Arcs of the nominal model
+# Arcs of the writer's model
 set in [open $nominal_lib]
 set lines [split [read $in] "\n"]
 close $in
 set arcs {}
 set pin ""
+set check ""
+set nominal {}
 foreach line $lines {
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-    continue
-  }
-  if { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
-    continue
-  }
-  if { [regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check edge] } {
+    set check ""
+  } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+    set check ""
+  } elseif { [regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check edge] } {
     if { $edge ne "rising" } {
-      utl::error FLW 172 "Views: $pin has a $check check on the falling edge of $related, which the derate step does not handle."
+      utl::error FLW 172 "Views: $pin has a $check check on the falling edge of $related, which this step does not handle."
     }
     lappend arcs [list $pin $related $check]
+  } elseif { $check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+  } elseif { $check ne "" && [regexp {^\s*values\("([-0-9.]+)"\);} $line -> value] } {
+    dict set nominal $pin,$related,$check,$edge $value
   }
 }
-
 set arcs [lsort -index 1 [lsort -unique $arcs]]
-set derated {}
 foreach arc $arcs {
   lassign $arc pin related check
   if { ![dict exists $input_of $pin] || ![dict exists $clock_of_port $related] } {
     utl::error FLW 173 "Views: no data input $pin or no clock on $related."
   }
-  set min_max [expr { $check eq "setup" ? "max" : "min" }]
-  foreach edge {rise fall} {
-    dict set derated $pin,$related,$check,$edge \
-      [worst_check_slack [dict get $input_of $pin] [dict get $clock_of_port $related] $edge $min_max]
+}
+
+set tables {}
+foreach transition $input_transitions {
+  set_input_transition $transition $data_inputs
+  foreach arc $arcs {
+    lassign $arc pin related check
+    foreach edge {rise fall} {
+      dict lappend tables $pin,$related,$check,$edge \
+        [check_constraint [dict get $input_of $pin] [dict get $clock_of_port $related] $edge $check]
+    }
   }
 }
-unset_timing_derate
-set shifts {}
-set report [open $::env(REPORTS_DIR)/${view_name}_derate.rpt w]
-puts $report [format "%-24s %-8s %-6s %-5s %10s %10s %8s" pin clock check edge nominal derated shift]
-foreach key [dict keys $derated] {
+
+set report [open $::env(REPORTS_DIR)/${view_name}_checks.rpt w]
+puts $report "Check arcs with derates, by input transition (ps): [join $input_transitions {, }]"
+puts $report [format "%-24s %-8s %-6s %-5s %9s  %s" pin clock check edge writer constraints]
+foreach key [lsort [dict keys $tables]] {
   lassign [split $key ,] pin related check edge
-  set min_max [expr { $check eq "setup" ? "max" : "min" }]
-  set nominal [worst_check_slack [dict get $input_of $pin] [dict get $clock_of_port $related] $edge $min_max]
-  set with_derate [dict get $derated $key]
-  if { $nominal eq "" || $with_derate eq "" } {
-    utl::error FLW 174 "Views: $pin has a $check arc on $related but no $edge path was found to it."
+  if { ![dict exists $nominal $key] } {
+    utl::error FLW 176 "Views: no scalar $edge constraint of $check on $pin in the writer's model."
   }
-  set shift [expr { $nominal - $with_derate }]
-  if { $shift < 0 } {
-    utl::error FLW 175 [format "Views: the derates improve the %s check of %s by %.2f ps." $check $pin [expr { -$shift }]]
+  set values [dict get $tables $key]
+  set first [lindex $values 0]
+  if { $first < [dict get $nominal $key] - 0.01 } {
+    utl::error FLW 175 [format "Views: the %s arc of %s reads %.2f ps, under the writer's nominal %.2f ps." \
+      $check $pin $first [dict get $nominal $key]]
   }
-  dict set shifts $key $shift
-  puts $report [format "%-24s %-8s %-6s %-5s %10.2f %10.2f %8.2f" $pin $related $check $edge $nominal $with_derate $shift]
+  puts $report [format "%-24s %-8s %-6s %-5s %9.2f  %s" $pin $related $check $edge [dict get $nominal $key] \
+    [join [lmap value $values { format %.2f $value }] " "]]
 }
 close $report
 
-# Derated model
+# Model with our check arcs
 set out [open $::env(RESULTS_DIR)/${view_name}.lib w]
 set pin ""
 set check ""
 set edge ""
-set moved 0
+set replaced 0
+set index "index_1(\"[join [lmap value $input_transitions { format %.5f $value }] {, }]\");"
 foreach line $lines {
+  if { [regexp {^\s*lu_table_template\(template_1\)} $line] } {
+    puts $out "  lu_table_template(check_transition) \{"
+    puts $out "    variable_1 : constrained_pin_transition;"
+    puts $out "    $index"
+    puts $out "  \}"
+  }
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
     set check ""
   } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
@@ -141,32 +163,20 @@ foreach line $lines {
   } elseif { [regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check] } {
   } elseif { [regexp {^\s*timing_type\s*:} $line] } {
     set check ""
-  } elseif { $check ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> edge] } {
-  } elseif { $check ne "" && $edge ne "" && [regexp {^\s*values\(} $line] } {
-    set shift [dict get $shifts $pin,$related,$check,$edge]
-    set values {}
-    regexp {values\((.*)\);} $line -> values
-    set moved_values {}
-    foreach row [regexp -all -inline {"[^"]*"} $values] {
-      set numbers {}
-      foreach number [split [string trim $row {"}] ,] {
-        lappend numbers [format %.5f [expr { [string trim $number] + $shift }]]
-      }
-      lappend moved_values "\"[join $numbers ,]\""
-    }
-    if { [llength $moved_values] == 0 } {
-      utl::error FLW 176 "Views: unparsed values line of $pin: $line"
-    }
-    regsub {values\(.*\);} $line "values([join $moved_values {, }]);" line
+  } elseif { $check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge] } {
+    set line "${indent}${edge}_constraint(check_transition) \{\n${indent}  $index"
+  } elseif { $check ne "" && $edge ne "" && [regexp {^(\s*)values\("[-0-9.]+"\);} $line -> indent] } {
+    set values [lmap value [dict get $tables $pin,$related,$check,$edge] { format %.5f $value }]
+    set line "${indent}values(\"[join $values {, }]\");"
     set edge ""
-    incr moved
+    incr replaced
   }
   puts $out $line
 }
 close $out
-if { $moved != 2 * [llength $arcs] } {
-  utl::error FLW 177 "Views: $moved check tables moved for [llength $arcs] arcs."
+if { $replaced != 2 * [llength $arcs] } {
+  utl::error FLW 177 "Views: $replaced check tables written for [llength $arcs] arcs."
 }
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-utl::info FLW 171 "Views of $stage at $corner: ${view_name}.lib ($moved check tables derated), $::env(DESIGN_NAME).lef."
+utl::info FLW 171 "Views of $stage at $corner: ${view_name}.lib ($replaced check tables with derates), $::env(DESIGN_NAME).lef."
