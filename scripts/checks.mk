@@ -20,9 +20,9 @@ check_newest_db = $(firstword $(wildcard $(call CHECK_FINAL,$(1))/6_final.odb $(
 	$(call CHECK_RESULTS,$(1))/$(stage).odb)))
 
 .PHONY: checks check-divider check-x check-latency check-scan check-scan-ec_line check-scan-gomphrena_ec \
-	check-slvt check-slvt-ec_line check-slvt-gomphrena_ec check-flat check-ir pictures
+	check-slvt check-slvt-ec_line check-slvt-gomphrena_ec check-flat check-views check-ir pictures
 
-checks: check-divider check-x check-latency check-scan check-slvt check-flat check-ir floorplan-check-final
+checks: check-divider check-x check-latency check-scan check-slvt check-flat check-views check-ir floorplan-check-final
 
 # Cell models from the kit's Liberty
 $(CELL_MODELS): scripts/liberty_models.py
@@ -73,6 +73,40 @@ check-flat:
 	$(PYTHON) scripts/check_flat.py --top-results $(call CHECK_FINAL,gomphrena_ec) \
 	  --line-results $(call CHECK_RESULTS,ec_line) --constraints $(CHECK_FLAT_CONSTRAINTS) \
 	  --flow-home $(FLOW_HOME) --build $(CHECK_BUILD)/flat --threads $(CHECK_THREADS)
+
+# Boundary paths of the flat run read again through the Liberty views, the
+# partition's at the partitions' pins and the top's own in a wrapper at its
+# ports. {corner} is slow for setup and fast for hold. The top's views are
+# written per mode. With CHECK_VIEWS_TOP_SHIFT=function the top's shift paths
+# are read through its function views and listed without a verdict.
+#
+# It was seen to fail on release 1.0's views, whose check arcs carry no
+# on-chip variation (run r13's hand-off, which has no shift views):
+#   make check-views CHECK_VIEWS_TOP_NETLIST=build/handoff/gomphrena_ec/gomphrena_ec.v \
+#     CHECK_VIEWS_TOP_SPEF=build/handoff/gomphrena_ec/gomphrena_ec.spef \
+#     CHECK_VIEWS_LINE='build/handoff/ec_line/ec_line_{corner}.lib' \
+#     CHECK_VIEWS_TOP_FUNC='build/handoff/gomphrena_ec/gomphrena_ec_{corner}.lib' \
+#     CHECK_VIEWS_TOP_SHIFT=function CHECK_VIEWS_BUILD=build/checks/views_r13
+# All 80 function paths failed, 4 min at 2 x 2 threads. Into the partitions,
+# hold read 9.4 to 13.5 ps better than flat (coef_data[34] into u_line2 +45.1
+# against +31.9) and setup 17.3 to 58.7 ps better; at the top's ports, setup
+# into its inputs 30 ps and from its scan outputs 21 to 59 ps better. The 80
+# shift paths were listed, among them scan_in[0] into u_line0 at +21.2 through
+# the partition's view and +29.2 through the top's against +9.1 flat.
+CHECK_VIEWS_TOP_NETLIST ?= $(call CHECK_FINAL,gomphrena_ec)/6_final.v
+CHECK_VIEWS_TOP_SPEF ?= $(call CHECK_FINAL,gomphrena_ec)/6_final.spef
+CHECK_VIEWS_LINE ?= $(call CHECK_RESULTS,ec_line)/ec_line_{corner}.lib
+CHECK_VIEWS_TOP_FUNC ?= $(call CHECK_FINAL,gomphrena_ec)/gomphrena_ec_func_{corner}.lib
+CHECK_VIEWS_TOP_SHIFT ?= $(call CHECK_FINAL,gomphrena_ec)/gomphrena_ec_shift_{corner}.lib
+CHECK_VIEWS_BUILD ?= $(CHECK_BUILD)/views
+CHECK_VIEWS_THREADS ?= 2
+CHECK_VIEWS_JOBS ?= 2
+check-views:
+	$(PYTHON) scripts/check_views.py --top-netlist $(CHECK_VIEWS_TOP_NETLIST) --top-spef $(CHECK_VIEWS_TOP_SPEF) \
+	  --line-netlist $(call CHECK_RESULTS,ec_line)/6_final.v --line-spef $(call CHECK_RESULTS,ec_line)/6_final.spef \
+	  --line-views '$(CHECK_VIEWS_LINE)' --top-views-func '$(CHECK_VIEWS_TOP_FUNC)' \
+	  --top-views-shift '$(CHECK_VIEWS_TOP_SHIFT)' --constraints $(CHECK_FLAT_CONSTRAINTS) \
+	  --flow-home $(FLOW_HOME) --build $(CHECK_VIEWS_BUILD) --threads $(CHECK_VIEWS_THREADS) --jobs $(CHECK_VIEWS_JOBS)
 
 # Layout pictures of the final databases, each unit in its own colour
 PICTURE_BUILD := build/pictures
