@@ -100,7 +100,8 @@ def judge(row, tolerance, pessimism, listed):
     if difference > tolerance:
         if listed:
             return "listed", f"optimistic by {difference:.1f}, {listed}"
-        return "FAIL", f"view optimistic by {difference:.1f}"
+        shift = row["view_arrival"] - row["flat_arrival"]
+        return "FAIL", f"view optimistic by {difference:.1f} (boundary arrival {shift:+.1f} against flat)"
     note = f", {listed}" if listed else ""
     if difference < -pessimism:
         return "pessimistic", cause(row) + note
@@ -226,8 +227,11 @@ def mode_check(arguments, mode, check, inputs, build):
     for key, row in rows.items():
         if "view" not in row or "crossing_slack" not in row:
             continue
+        # The top's shift views are written with the partition's function views
+        # inside, so a top port path into or out of a partition is listed too.
         listed = ""
-        if mode == "shift" and row["class"].startswith("partition"):
+        register = row["start"] if row["class"].endswith("out") else row["end"]
+        if mode == "shift" and (row["class"].startswith("partition") or re.match(r"u_line\d+/", register)):
             listed = "shift read through the partition's function view"
         elif through_function:
             listed = f"{mode} read through the top's function view"

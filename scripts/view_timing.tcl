@@ -282,6 +282,9 @@ if { $reading eq "partition" } {
   set_case_analysis 0 $partition_clock_pins
   source $constraints/gomphrena_ec.$mode.sdc
   unset_case_analysis $partition_clock_pins
+
+  # The scan enable goes on the top's scan flops as in the flat run, so that
+  # both runs clock the top's registers alike.
   flat_section "Scan enable in shift" "Parasitics annotated"
   flat_section "Parasitics annotated" "Slack by path group"
 } else {
