@@ -13,12 +13,23 @@ handoff_libs = $(if $(filter gomphrena_ec,$(1)),$(foreach mode,$(HANDOFF_MODES),
 # Each level's final results: the top's from its ECO variant
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/$(1)/$(if $(filter gomphrena_ec,$(1)),eco,base)
 
-# Views of the final database, one session per mode and corner
+# Views of the final database, one session per mode and corner, written again
+# when the database, the partition's views or their own inputs change
+TOP_VIEWS_INPUTS = $(addprefix $(call FLOW_FINAL,gomphrena_ec)/,6_final.odb 6_final.spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call FLOW_RESULTS,ec_line)/ec_line_$(corner).lib) \
+	flow/write_views.tcl $(foreach mode,$(HANDOFF_MODES),constraints/gomphrena_ec.views.$(mode).sdc)
 .PHONY: gomphrena_ec-views
 gomphrena_ec-views: gomphrena_ec-eco
+	@stamp="$$(cat $(TOP_VIEWS_INPUTS) | sha1sum | cut -c1-40)"; \
+	stamp_file=$(call FLOW_FINAL,gomphrena_ec)/views.inputs; \
+	if [ "$$stamp" = "$$(cat $$stamp_file 2>/dev/null)" ]; then \
+	  echo "gomphrena_ec views are up to date"; exit 0; \
+	fi; \
+	rm -f $$stamp_file; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) VIEWS_SOURCE=6_final \
-	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc &&)) true
+	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc &&)) \
+	echo "$$stamp" > $$stamp_file
 
 .PHONY: ec_line-views
 ec_line-views: ec_line-abstract

@@ -101,7 +101,7 @@ CHECK_VIEWS_TOP_SHIFT ?= $(call CHECK_FINAL,gomphrena_ec)/gomphrena_ec_shift_{co
 CHECK_VIEWS_BUILD ?= $(CHECK_BUILD)/views
 CHECK_VIEWS_THREADS ?= 2
 CHECK_VIEWS_JOBS ?= 2
-check-views:
+check-views: $(if $(filter command line,$(origin CHECK_VIEWS_TOP_FUNC)),,gomphrena_ec-views)
 	$(PYTHON) scripts/check_views.py --top-netlist $(CHECK_VIEWS_TOP_NETLIST) --top-spef $(CHECK_VIEWS_TOP_SPEF) \
 	  --line-netlist $(call CHECK_RESULTS,ec_line)/6_final.v --line-spef $(call CHECK_RESULTS,ec_line)/6_final.spef \
 	  --line-views '$(CHECK_VIEWS_LINE)' --top-views-func '$(CHECK_VIEWS_TOP_FUNC)' \
