@@ -113,13 +113,16 @@ partition_step_3_place := place
 partition_step_4_cts := cts
 partition_step_6_final := finish
 
-# One session per corner, from the views' own constraints (flow/write_views.tcl)
+# One session per mode and corner, from the views' own constraints
+# (flow/write_views.tcl). The top's flow and sign-off read the function views,
+# ec_line_CORNER.lib, in both modes; the shift views, ec_line_shift_CORNER.lib,
+# go into the top's own shift views.
 .PHONY: ec_line-abstract
 # The views are written again only when their source database is newer,
 # another stage's, or their script or constraints changed, since the top's
 # flow takes newer views for a change.
 VIEWS_SOURCE_FILE := $(call FLOW_RESULTS,ec_line)/views_source.txt
-VIEWS_INPUTS := flow/write_views.tcl constraints/ec_line.views.sdc
+VIEWS_INPUTS := flow/write_views.tcl constraints/ec_line.views.sdc constraints/ec_line.views.shift.sdc
 ec_line-abstract:
 	$(MAKE) ec_line-$(partition_step_$(PARTITION_STAGE))
 	@source_db=$(call FLOW_RESULTS,ec_line)/$(PARTITION_STAGE).odb; \
@@ -132,6 +135,9 @@ ec_line-abstract:
 	  rm -f $(VIEWS_SOURCE_FILE) && \
 	  $(foreach corner,slow typical fast,$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) &&) \
+	  $(foreach corner,slow typical fast,$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_shift_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) VIEWS_MODE=shift \
+	    VIEWS_SDC_FILE=$(CURDIR)/constraints/ec_line.views.shift.sdc &&) \
 	  echo "$$views_stamp" > $(VIEWS_SOURCE_FILE); \
 	fi
 

@@ -7,16 +7,18 @@
 HANDOFF_DIR = build/handoff/$(1)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-# The partition has function views only, which the top's flow and sign-off
-# read in both modes; the top has a view for each mode and corner.
-handoff_libs = $(if $(filter gomphrena_ec,$(1)),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib))
+# Each level has a view for each mode and corner. The partition's function
+# views keep the name that the top's flow and sign-off read in both modes.
+handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(if $(filter gomphrena_ec,$(1)),$(1)_func_$(corner).lib,$(1)_$(corner).lib) \
+	$(1)_shift_$(corner).lib)
 # Each level's final results: the top's from its ECO variant
 FLOW_FINAL = $(FLOW_WORK)/results/asap7/$(1)/$(if $(filter gomphrena_ec,$(1)),eco,base)
 
 # Views of the final database, one session per mode and corner, written again
 # when the database, the partition's views or their own inputs change
 TOP_VIEWS_INPUTS = $(addprefix $(call FLOW_FINAL,gomphrena_ec)/,6_final.odb 6_final.spef) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(call FLOW_RESULTS,ec_line)/ec_line_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call FLOW_RESULTS,ec_line)/ec_line_$(corner).lib \
+	  $(call FLOW_RESULTS,ec_line)/ec_line_shift_$(corner).lib) \
 	flow/write_views.tcl $(foreach mode,$(HANDOFF_MODES),constraints/gomphrena_ec.views.$(mode).sdc)
 .PHONY: gomphrena_ec-views
 gomphrena_ec-views: gomphrena_ec-eco
@@ -28,7 +30,8 @@ gomphrena_ec-views: gomphrena_ec-eco
 	rm -f $$stamp_file; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) VIEWS_SOURCE=6_final \
-	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc &&)) \
+	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc \
+	  $(if $(filter shift,$(mode)),VIEWS_PARTITION_MODE=shift) &&)) \
 	echo "$$stamp" > $$stamp_file
 
 .PHONY: ec_line-views

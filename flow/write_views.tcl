@@ -7,6 +7,17 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+
+# A level's shift views read its partitions' shift views
+if { [env_var_exists_and_non_empty VIEWS_PARTITION_MODE] } {
+  foreach corner $::env(CORNERS) {
+    set key [string toupper $corner]_LIB_FILES
+    if { [regsub -all {/ec_line_([a-z]+)\.lib} $::env($key) "/ec_line_$::env(VIEWS_PARTITION_MODE)_\\1.lib" libs] != 1 } {
+      utl::error FLW 178 "Views: no single partition view among $key."
+    }
+    set ::env($key) $libs
+  }
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(VIEWS_SOURCE)
