@@ -227,11 +227,11 @@ def mode_check(arguments, mode, check, inputs, build):
     for key, row in rows.items():
         if "view" not in row or "crossing_slack" not in row:
             continue
-        # The top's shift views are written with the partition's function views
-        # inside, so a top port path into or out of a partition is listed too.
+        # The top's sign-off reads shift through the partition's function
+        # views, so those rows are listed; the top's own shift views are
+        # written with the partition's shift views and are held to the limit.
         listed = ""
-        register = row["start"] if row["class"].endswith("out") else row["end"]
-        if mode == "shift" and (row["class"].startswith("partition") or re.match(r"u_line\d+/", register)):
+        if mode == "shift" and row["class"].startswith("partition"):
             listed = "shift read through the partition's function view"
         elif through_function:
             listed = f"{mode} read through the top's function view"
