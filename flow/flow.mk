@@ -134,9 +134,9 @@ ec_line-abstract:
 	else \
 	  rm -f $(VIEWS_SOURCE_FILE) && \
 	  $(foreach corner,slow typical fast,$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) &&) \
+	    RUN_LOG_NAME_STEM=views_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) VIEWS_OUTPUT_LOAD=3 &&) \
 	  $(foreach corner,slow typical fast,$(call ORFS,ec_line) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_shift_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) VIEWS_MODE=shift \
+	    RUN_LOG_NAME_STEM=views_shift_$(corner) VIEWS_SOURCE=$(PARTITION_STAGE) CORNERS=$(corner) VIEWS_OUTPUT_LOAD=3 VIEWS_MODE=shift \
 	    VIEWS_SDC_FILE=$(CURDIR)/constraints/ec_line.views.shift.sdc &&) \
 	  echo "$$views_stamp" > $(VIEWS_SOURCE_FILE); \
 	fi

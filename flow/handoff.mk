@@ -30,7 +30,7 @@ gomphrena_ec-views: gomphrena_ec-eco
 	rm -f $$stamp_file; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call ORFS,gomphrena_ec) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) VIEWS_SOURCE=6_final \
-	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc \
+	  CORNERS=$(corner) VIEWS_MODE=$(mode) VIEWS_OUTPUT_LOAD=10 VIEWS_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.views.$(mode).sdc \
 	  $(if $(filter shift,$(mode)),VIEWS_PARTITION_MODE=shift) &&)) \
 	echo "$$stamp" > $$stamp_file
 

@@ -18,6 +18,35 @@ if { [env_var_exists_and_non_empty VIEWS_PARTITION_MODE] } {
     set ::env($key) $libs
   }
 }
+
+# Clock gates in shift
+# The kit's clock gates give one CLK to GCLK arc a when condition, and with
+# scan_en held high OpenSTA passes no rising edge through them, so every
+# gated register went unclocked and its ports had no arcs (scan_in[1] and
+# scan_in[3] of the partition). The shift views read the sequential
+# libraries from copies without that condition, as sign-off reads them.
+if { [env_var_exists_and_non_empty VIEWS_MODE] && $::env(VIEWS_MODE) eq "shift" } {
+  foreach corner $::env(CORNERS) {
+    set key [string toupper $corner]_LIB_FILES
+    set libs {}
+    foreach lib $::env($key) {
+      if { [string match "*_SEQ_*" [file tail $lib]] } {
+        set in [open $lib]
+        set text [read $in]
+        close $in
+        if { [regsub -all {(combinational_fall;\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0 } {
+          utl::error FLW 179 "Views: no clock gate arc condition found in $lib."
+        }
+        set lib $::env(OBJECTS_DIR)/views_[file tail $lib]
+        set out [open $lib w]
+        puts -nonewline $out $text
+        close $out
+      }
+      lappend libs $lib
+    }
+    set ::env($key) $libs
+  }
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(VIEWS_SOURCE)
@@ -153,12 +182,89 @@ foreach key [lsort [dict keys $tables]] {
 }
 close $report
 
+# Clock-to-output arcs
+# The writer makes each from the late arrival alone, which read hold from the
+# partitions' outputs 8 to 11 ps optimistic, and some of the top's outputs
+# came up to 50 ps earlier than this session's own arrival. Each table is
+# moved here by its difference from this session's arrival at the load that
+# the level's constraints put on its outputs, with the derates off, since the
+# reader derates the arcs: the late arrival, and at the fast corner, where
+# hold is checked, the early one. (Timing each point of the table under
+# set_load gave arrivals that did not follow the load.)
+unset_timing_derate
+set early [expr { $corner eq "fast" }]
+set outputs {}
+set pin ""
+set arc ""
+set output_edge ""
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set arc ""
+  } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+    set arc ""
+  } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line] } {
+    set arc $related
+  } elseif { [regexp {^\s*timing_type\s*:} $line] } {
+    set arc ""
+  } elseif { $arc ne "" && [regexp {^\s*cell_(rise|fall)\(template_[0-9]+\)} $line -> output_edge] } {
+  } elseif { $output_edge ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> index] } {
+    dict set outputs $pin,$arc,$output_edge [lmap load [split $index ,] { string trim $load }]
+    set output_edge ""
+  }
+}
+if { [dict size $outputs] == 0 } {
+  utl::error FLW 180 "Views: no clock-to-output arc in the writer's model."
+}
+set output_of {}
+foreach port [all_outputs] {
+  dict set output_of [get_full_name $port] $port
+}
+set output_load $::env(VIEWS_OUTPUT_LOAD)
+set_load $output_load [all_outputs]
+set arrivals {}
+foreach related [lsort -unique [lmap key [dict keys $outputs] { lindex [split $key ,] 1 }]] {
+  set clock [dict get $clock_of_port $related]
+  set_output_delay 0 -clock $clock [all_outputs]
+  dict for {key arc_loads} $outputs {
+    lassign [split $key ,] pin arc edge
+    if { $arc ne $related } {
+      continue
+    }
+    # A search frees the path ends of the one before it
+    set slacks {}
+    foreach min_max {max min} {
+      set path_ends [find_timing_paths -from $clock -${edge}_to [dict get $output_of $pin] -path_delay $min_max \
+        -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $path_ends] == 0 } {
+        utl::error FLW 181 "Views: no $edge path from $related to $pin."
+      }
+      lappend slacks [get_property [lindex $path_ends 0] slack]
+    }
+    dict set arrivals $key [list [expr { [get_property $clock period] - [lindex $slacks 0] }] [lindex $slacks 1]]
+  }
+}
+
+# The writer's delay at a load, straight between its points
+proc table_at { loads values load } {
+  set last [expr { [llength $loads] - 1 }]
+  for {set at 0} {$at < $last - 1 && $load > [lindex $loads [expr { $at + 1 }]]} {incr at} {}
+  lassign [lrange $loads $at [expr { $at + 1 }]] x0 x1
+  lassign [lrange $values $at [expr { $at + 1 }]] y0 y1
+  return [expr { $y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0) }]
+}
+
 # Model with our check arcs
 set out [open $::env(RESULTS_DIR)/${view_name}.lib w]
+set delay_report [open $::env(REPORTS_DIR)/${view_name}_outputs.rpt w]
+puts $delay_report "Clock-to-output arcs without derates at $output_load fF (ps), moved to the [expr { $early ? {early} : {late} }] arrival"
+puts $delay_report [format "%-24s %-8s %-5s %9s %9s %9s %8s" pin clock edge writer late early shift]
 set pin ""
 set check ""
 set edge ""
+set delay_arc ""
+set delay_edge ""
 set replaced 0
+set replaced_delays 0
 set index "index_1(\"[join [lmap value $input_transitions { format %.5f $value }] {, }]\");"
 foreach line $lines {
   if { [regexp {^\s*lu_table_template\(template_1\)} $line] } {
@@ -169,11 +275,31 @@ foreach line $lines {
   }
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
     set check ""
+    set delay_arc ""
   } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
     set check ""
+    set delay_arc ""
   } elseif { [regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check] } {
+    set delay_arc ""
+  } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line] } {
+    set check ""
+    set delay_arc $related
   } elseif { [regexp {^\s*timing_type\s*:} $line] } {
     set check ""
+    set delay_arc ""
+  } elseif { $delay_arc ne "" && [regexp {^\s*cell_(rise|fall)\(template_[0-9]+\)} $line -> delay_edge] } {
+  } elseif { $delay_edge ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent writer_values] } {
+    set key $pin,$delay_arc,$delay_edge
+    set writer_values [lmap value [split $writer_values ,] { string trim $value }]
+    set writer [table_at [dict get $outputs $key] $writer_values $output_load]
+    lassign [dict get $arrivals $key] late_arrival early_arrival
+    set shift [expr { ($early ? $early_arrival : $late_arrival) - $writer }]
+    puts $delay_report [format "%-24s %-8s %-5s %9.2f %9.2f %9.2f %8.2f" $pin $delay_arc $delay_edge \
+      $writer $late_arrival $early_arrival $shift]
+    set values [lmap value $writer_values { format %.5f [expr { $value + $shift }] }]
+    set line "${indent}values(\"[join $values ,]\");"
+    set delay_edge ""
+    incr replaced_delays
   } elseif { $check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge] } {
     set line "${indent}${edge}_constraint(check_transition) \{\n${indent}  $index"
   } elseif { $check ne "" && $edge ne "" && [regexp {^(\s*)values\("[-0-9.]+"\);} $line -> indent] } {
@@ -185,9 +311,14 @@ foreach line $lines {
   puts $out $line
 }
 close $out
+close $delay_report
 if { $replaced != 2 * [llength $arcs] } {
   utl::error FLW 177 "Views: $replaced check tables written for [llength $arcs] arcs."
 }
+if { $replaced_delays != [dict size $outputs] } {
+  utl::error FLW 182 "Views: $replaced_delays clock-to-output tables written for [dict size $outputs] arcs."
+}
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-utl::info FLW 171 "Views of $stage at $corner: ${view_name}.lib ($replaced check tables with derates), $::env(DESIGN_NAME).lef."
+utl::info FLW 171 "Views of $stage at $corner: ${view_name}.lib ($replaced check tables with derates,\
+  $replaced_delays clock-to-output tables), $::env(DESIGN_NAME).lef."
