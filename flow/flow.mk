@@ -155,13 +155,31 @@ early: ec_line-gp
 	$(SIGNOFF) run signoff/gomphrena_ec.toml --early $(call FLOW_RESULTS,gomphrena_ec)/1_2_yosys.v --out build/signoff/early_gomphrena_ec
 
 # ECO on the top's routed database, in a variant of its own: the top's final
-# results are ECO_RESULTS from here on. Three sessions: moves and routing
-# (flow/gomphrena_ec/eco.tcl), extraction (eco_extract.tcl), hold
-# (eco_hold.tcl). It is redone when the base flow's final database or one of
-# its own inputs changes.
+# results are ECO_RESULTS from here on. The edit (flow/gomphrena_ec/eco.tcl)
+# adds the hold buffers and writes the design as DEF; eco_def.py makes every
+# net but the edited ones special wiring, and a scratch session routes the
+# edited nets alone (eco_route.tcl), again with a buffer placed elsewhere
+# when a held wire blocks its pin; their wiring goes back into the database
+# (eco_splice.tcl), then extraction (eco_extract.tcl) and the Vt swaps and
+# latency table (eco_hold.tcl). Last, eco_compare.py fails unless the edited
+# nets are the only ones whose wiring differs from the base flow's. It is
+# redone when the base flow's final database or one of its own inputs
+# changes.
+#
+# The comparison fails on release 1.0's build, whose ECO routed every signal
+# net again:
+#   $(PYTHON_EXE) flow/gomphrena_ec/eco_compare.py --tech-lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+#     --report /tmp/eco_wiring.rpt build/flow/results/asap7/gomphrena_ec/base/6_final.def \
+#     build/flow/results/asap7/gomphrena_ec/eco/6_final.def
+#   nets rewired: 176
+#   clock nets changed: 71
+#   held nets changed: 17799
+#   FAIL: 17799 nets that the ECO did not edit have other wiring
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/gomphrena_ec/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/gomphrena_ec/eco
-ECO_INPUTS := flow/gomphrena_ec/eco.tcl flow/gomphrena_ec/eco_extract.tcl flow/gomphrena_ec/eco_hold.tcl \
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/gomphrena_ec/eco
+ECO_INPUTS := $(addprefix flow/gomphrena_ec/,eco.tcl eco_def.py eco_route.tcl eco_splice.tcl eco_extract.tcl \
+	eco_hold.tcl eco_latency.tcl eco_compare.py) \
 	constraints/gomphrena_ec.shift.sdc flow/gomphrena_ec/config.mk flow/common.mk
 # The ECO times shift hold at the fast corner alone, as sign-off does, since
 # the register that the port budgets refer to depends on the corners loaded.
@@ -173,11 +191,16 @@ ECO_INPUTS := flow/gomphrena_ec/eco.tcl flow/gomphrena_ec/eco_extract.tcl flow/g
 # the margin that function has at the fast corner. Read the same way after
 # the routing, any port input still under ECO_HOLD_MARGIN = 11 ps gets its
 # buffers' regular-Vt twins.
-ECO_SETTINGS := CORNERS=fast ECO_HOLD_BUFFER=13 ECO_HOLD_MARGIN=11 ECO_CLOCK_SLEW=55 NUM_CORES=12
+ECO_SETTINGS := CORNERS=fast ECO_HOLD_BUFFER=13 ECO_HOLD_MARGIN=11 ECO_CLOCK_SLEW=55 \
+	ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=4 NUM_CORES=4
 ECO_ORFS = $(call ORFS,gomphrena_ec) FLOW_VARIANT=eco
+ECO_PYTHON = $(PYTHON_EXE) $(CURDIR)/flow/gomphrena_ec
+# $(call eco_run,script,log stem)
+eco_run = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gomphrena_ec/$(1) RUN_LOG_NAME_STEM=$(2) \
+	  ECO_SOURCE=$$base ECO_DIR=$(CURDIR)/flow/gomphrena_ec \
+	  ECO_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.shift.sdc $(ECO_SETTINGS)
 # $(call eco_session,script,log stem,message that ends it)
-eco_session = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gomphrena_ec/$(1) RUN_LOG_NAME_STEM=$(2) \
-	  ECO_SOURCE=$$base ECO_SDC_FILE=$(CURDIR)/constraints/gomphrena_ec.shift.sdc $(ECO_SETTINGS) || exit 1; \
+eco_session = $(call eco_run,$(1),$(2)) || exit 1; \
 	if ! grep -q "$(3)" $(ECO_LOGS)/$(2).log; then \
 	  echo "gomphrena_ec-eco: $(1) did not finish (logs/asap7/gomphrena_ec/eco/$(2).log)"; exit 1; \
 	fi
@@ -188,9 +211,26 @@ gomphrena_ec-eco: gomphrena_ec-finish
 	if [ "$$stamp" = "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" ] && [ -s $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "gomphrena_ec ECO is up to date"; exit 0; \
 	fi; \
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/gomphrena_ec/eco \
-	  $(FLOW_WORK)/objects/asap7/gomphrena_ec/eco; \
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(FLOW_WORK)/objects/asap7/gomphrena_ec/eco; \
 	$(call eco_session,eco.tcl,6_0_eco,FLW-0314); \
+	lefs="$$(cat $(ECO_RESULTS)/eco_lefs.txt)"; \
+	: > $(ECO_RESULTS)/eco_avoid.txt; \
+	attempt=1; \
+	while :; do \
+	  $(ECO_PYTHON)/eco_def.py hold --tech-lef $$(echo $$lefs | cut -d' ' -f1) --lef $$(echo $$lefs | cut -d' ' -f2-) \
+	    --nets $(ECO_RESULTS)/eco_nets.txt --avoid $(ECO_RESULTS)/eco_avoid.txt --moves $(ECO_RESULTS)/eco_moves.txt \
+	    $(ECO_RESULTS)/6_0_eco_edit.def $(ECO_RESULTS)/6_0_eco_held.def || exit 1; \
+	  $(call eco_run,eco_route.tcl,6_0_eco_route_$$attempt); \
+	  if grep -q FLW-0325 $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then break; fi; \
+	  if [ $$attempt -ge $(patsubst ECO_ROUTE_ATTEMPTS=%,%,$(filter ECO_ROUTE_ATTEMPTS=%,$(ECO_SETTINGS))) ] || ! grep -q FLW-0312 $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then \
+	    echo "gomphrena_ec-eco: the edited nets did not route clean (logs/asap7/gomphrena_ec/eco/6_0_eco_route_$$attempt.log)"; \
+	    exit 1; \
+	  fi; \
+	  attempt=$$((attempt + 1)); \
+	done; \
+	$(ECO_PYTHON)/eco_def.py patch --nets $(ECO_RESULTS)/eco_nets.txt \
+	  $(ECO_RESULTS)/6_0_eco_scratch.def $(ECO_RESULTS)/eco_patch.def || exit 1; \
+	$(call eco_session,eco_splice.tcl,6_0_eco_splice,FLW-0314); \
 	$(call eco_session,eco_extract.tcl,6_0_eco_extract,FLW-0315); \
 	$(call eco_session,eco_hold.tcl,6_0_eco_hold,FLW-0305); \
 	[ -s $(ECO_RESULTS)/6_1_fill.odb ] && \
@@ -198,4 +238,6 @@ gomphrena_ec-eco: gomphrena_ec-finish
 	$(ECO_ORFS) do-6_report && \
 	$(ECO_ORFS) do-gds && \
 	[ -s $(ECO_RESULTS)/6_final.gds ] && [ -s $(ECO_RESULTS)/6_final.spef ] && \
+	$(ECO_PYTHON)/eco_compare.py --tech-lef $$(echo $$lefs | cut -d' ' -f1) --nets $(ECO_RESULTS)/eco_nets.txt \
+	  --report $(ECO_REPORTS)/eco_wiring.rpt $(ECO_RESULTS)/6_0_eco_base.def $(ECO_RESULTS)/6_final.def && \
 	echo "$$stamp" > $(ECO_RESULTS)/eco.inputs

@@ -1,41 +1,29 @@
 # ECO on the top's routed database: make gomphrena_ec-eco
 #
-# First of three sessions. Reads the finished database of the base flow
-# (ECO_SOURCE) and writes 6_0_eco_route.odb of its own variant; the second
-# session extracts it (eco_extract.tcl), and the third mends hold and writes
-# 6_1_fill.odb (eco_hold.tcl), from which the flow's final report and GDS
-# merge make 6_final. Two kinds of miss are mended, each found by sign-off on
-# the base flow's final database:
+# First session: the edit. Reads the finished database of the base flow
+# (ECO_SOURCE) and writes 6_0_eco_edit.odb of its own variant, with the
+# edited nets unwired, and the same design as DEF for the routing. Hold in
+# scan shift at the fast corner is mended here: shift's port budgets refer to
+# the mean arrival of every clk_os register, bypassed dividers included,
+# which is later than function's, and the flow repairs function only. Every
+# register input, and every input pin of a partition, that a port drives
+# through buffers alone and that has less than ECO_HOLD_BUFFER ps of hold in
+# shift, read as sign-off reads it at the fast corner, gets regular-Vt BUFx2
+# cells of its own in front of it, placed beside it, as many as bring it to
+# that figure; one adds about 11 ps at the fast corner. Those inputs have over
+# 250 ps of setup slack in function and over 5 ns in shift. The partition's
+# Liberty view carries a hold check at each of its input pins, so slack_min
+# there is the partition's own hold.
 #
-# 1. Clock slew at the flops. A few leaf nets of the tree were routed mostly
-#    on M2 and M3 (the global router keeps the clock layers, M4 to M7, for
-#    nets that drive no register), and their flops read 61 to 74 ps of slew
-#    at the typical corner against a limit of 60: a leaf buffer left 23 um
-#    from its 15 flops, and two whose flops spread 44 and 62 um from it.
-#    Every buffer whose flops' clock pins read more than ECO_CLOCK_SLEW ps at
-#    the fast corner, which the hold step below needs alone, moves to the
-#    centre of those flops, with the tree's balance loads on its net.
-# 2. Hold in scan shift at the fast corner. Shift's port budgets refer to the
-#    mean arrival of every clk_os register, bypassed dividers included, which
-#    is later than function's, and the flow repairs function only. Every
-#    register input that a port drives through buffers alone and that has
-#    less than ECO_HOLD_BUFFER ps of hold in shift, read as sign-off reads
-#    it at the fast corner, gets regular-Vt BUFx2 cells of its own in front
-#    of it, placed beside the register, as many as bring it to that figure;
-#    one adds about 11 ps at the fast corner. Those inputs have over 250 ps
-#    of setup slack in function and over 5 ns in shift. Last, in
-#    eco_hold.tcl and on the new routing's extracted parasitics, every buffer
-#    on a port's path into a register input still under ECO_HOLD_MARGIN ps
-#    takes its regular-Vt twin, which has the same layout and is slower.
+# Routing (eco_held_wires.py, eco_route.tcl, eco_splice.tcl): only the nets
+# edited here are routed again, in a scratch session from the DEF where every
+# other net is a special net, so that the detailed router keeps them exactly.
+# On the routed database itself the router rewired clock trunks and
+# neighbours whatever their wire type, and its global router counted no wire
+# already there, which led new nets through full channels (235 violations).
 #
-# Routing: the nets of the moved and the new buffers get new guides from the
-# global router, every other net keeps its guides from the base flow's global
-# routing, and all signal wires are routed again in detail from those guides. Two earlier
-# forms failed. Routing only the changed nets around the others' wires left
-# 235 violations: in a session that reads a routed database the global
-# router counts no wire already there, and it led the changed nets through
-# full channels. Routing every net again from a new global routing moved
-# clock nets, and hold in function then missed by 25 ps at the fast corner.
+# The clock tree is the clock step's. The ECO moves no clock cell and stops
+# when a flip-flop reads more than ECO_CLOCK_SLEW ps of clock slew.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -75,6 +63,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 
+# Wiring before the edit, for eco_compare.py
+write_def $::env(RESULTS_DIR)/6_0_eco_base.def
+
 # Constraints
 # The port budgets follow the built tree's mean arrival (at_mean_arrival),
 # which takes the register nearest the mean at every loaded corner. The ECO
@@ -89,71 +80,38 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# A flip-flop's clock pin: the tree's sinks, whose slew sign-off limits.
-# Clock gates and macros are no sinks.
-proc is_flop_clock { iterm } {
-  set mterm [$iterm getMTerm]
-  set master [$mterm getMaster]
-  return [expr { [$master isSequential] && ![$master isBlock] && ![string match "ICG*" [$master getName]]
-                 && [$mterm getSigType] eq "CLOCK" }]
-}
-
-proc pin_slew { iterm } {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin slew_max]
-}
-
 report_worst_slack -min -digits 2
 
-# 1. Leaf buffers to their flops
-# Found before the edit, on the base flow's extracted parasitics
-set moves {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
+# Clock latencies before the edit
+source $::env(ECO_DIR)/eco_latency.tcl
+write_clock_latencies $::env(RESULTS_DIR)/eco_latency_base.txt
+
+# Clock slew at the flip-flops
+# Clock gates and macros are no sinks of the tree
+set over 0
+set worst 0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if { [$master isBlock] || [string match "ICG*" [$master getName]] } {
     continue
   }
-  set driver "NULL"
-  set flops {}
-  set others {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } elseif { [is_flop_clock $iterm] } {
-      lappend flops $iterm
-    } else {
-      lappend others $iterm
-    }
+  set slew [get_property $pin slew_max]
+  if { $slew > $worst } {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
   }
-  if { $driver eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] || [llength $flops] == 0 } {
-    continue
+  if { $slew > $::env(ECO_CLOCK_SLEW) } {
+    incr over
   }
-  set worst 0
-  foreach iterm $flops {
-    set worst [expr { max($worst, [pin_slew $iterm]) }]
-  }
-  if { $worst <= $::env(ECO_CLOCK_SLEW) } {
-    continue
-  }
-  # The tree's balance loads (clkload*) go with their buffer; any other
-  # load stays where it is
-  set followers {}
-  foreach iterm $others {
-    if { [string match "clkload*" [[$iterm getInst] getName]] } {
-      lappend followers [$iterm getInst]
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $flops {
-    lassign [$iterm getAvgXY] ok x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
-  }
-  lappend moves [list $driver [expr { round($sum_x / [llength $flops]) }] [expr { round($sum_y / [llength $flops]) }] \
-    [llength $flops] $followers [expr { [llength $others] - [llength $followers] }] $worst]
 }
-# 2. Register inputs that a port drives through buffers alone, short of
-# ECO_HOLD_BUFFER ps of hold in shift; found before the edit
+utl::info FLW 313 [format "Worst slew at a flip-flop's clock pin: %.1f ps (%s)." $worst $worst_pin]
+if { $over > 0 } {
+  utl::error FLW 302 [format "ECO: %d flip-flop clock pins read more than %s ps of slew (worst %.1f ps at %s). The clock step must meet clock slew; the ECO moves no clock cell." \
+    $over $::env(ECO_CLOCK_SLEW) $worst $worst_pin]
+}
+
+# Inputs that a port drives through buffers alone
 proc port_fed { iterm } {
   set net [$iterm getNet]
   while { $net ne "NULL" } {
@@ -175,8 +133,25 @@ proc port_fed { iterm } {
   }
   return 0
 }
+
+# Register inputs and partition input pins short of ECO_HOLD_BUFFER
+set candidates [all_registers -data_pins]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "ec_line" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"
+         || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      continue
+    }
+    lappend candidates [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
 set hold_pins {}
-foreach pin [all_registers -data_pins] {
+set partition_pins 0
+foreach pin $candidates {
   set slack [get_property $pin slack_min]
   if { $slack eq "" || $slack >= $::env(ECO_HOLD_BUFFER) } {
     continue
@@ -184,42 +159,22 @@ foreach pin [all_registers -data_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if { [port_fed $iterm] } {
     lappend hold_pins [list $iterm $slack]
+    if { [[$iterm getInst] isBlock] } {
+      incr partition_pins
+    }
   }
 }
-utl::info FLW 316 [format "Register inputs fed from a port with less than %s ps of hold in shift: %d." \
-  $::env(ECO_HOLD_BUFFER) [llength $hold_pins]]
+utl::info FLW 316 [format "Inputs fed from a port with less than %s ps of hold in shift: %d, %d of them at partition pins." \
+  $::env(ECO_HOLD_BUFFER) [llength $hold_pins] $partition_pins]
 
-# With no pin over the threshold and no hold buffer to add, the base flow's
-# routing is kept as it is
-if { [llength $moves] == 0 && [llength $hold_pins] == 0 } {
-  utl::info FLW 308 "ECO: no flip-flop clock pin over $::env(ECO_CLOCK_SLEW) ps and no port input short of hold; the routing is kept."
-  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
-  utl::info FLW 314 "ECO routed: $::env(RESULTS_DIR)/6_0_eco_route.odb."
-  exit 0
-}
-
-# Edit inside an incremental global routing, so that the changed nets alone
-# get new guides; the fillers go first, and every cell that is not moved is
-# locked while the detailed placer makes the moved ones legal.
+# Hold buffers
+# The fillers go first. An input more than one buffer's 11 ps short of
+# ECO_HOLD_BUFFER gets a chain of them, each new one between the last and
+# the input.
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set moved_cells {}
-foreach move $moves {
-  lassign $move driver x y flops followers others worst
-  lassign [$driver getLocation] old_x old_y
-  foreach inst [list $driver {*}$followers] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend moved_cells $inst
-  }
-  utl::info FLW 302 [format "%s moved %.1f um to its %d flops with %d balance loads, %d other loads stay (%.1f ps at the clock pins)." \
-    [$driver getName] [expr { (abs($x - $old_x) + abs($y - $old_y)) / double($dbu) }] $flops [llength $followers] $others $worst]
-}
 set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
-# An input more than one buffer's 11 ps short of ECO_HOLD_BUFFER gets a chain
-# of them, each new one between the last and the register.
 set hold_buffers {}
+set edited {}
 set added 0
 foreach entry $hold_pins {
   lassign $entry iterm slack
@@ -239,16 +194,20 @@ foreach entry $hold_pins {
     lassign [$iterm getAvgXY] ok x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend moved_cells $buffer
     lappend hold_buffers [list $buffer $iterm]
+    lappend edited [$old_net getName] [$net getName]
     incr added
     utl::info FLW 318 [format "%s (BUFx2_ASAP7_75t_R) in front of %s/%s (%.1f ps)." \
       $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
   }
 }
+set edited [lsort -unique $edited]
+utl::info FLW 303 "Hold buffers added: $added; nets edited: [llength $edited]."
+
+# Only the new buffers move while the detailed placer makes them legal
 set locked {}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $moved_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED" } {
+  if { [string match "eco_hold_*" [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" } {
     continue
   }
   $inst setPlacementStatus LOCKED
@@ -259,63 +218,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-utl::info FLW 303 "Leaf buffers moved: [llength $moves]; hold buffers added: $added."
 foreach entry $hold_buffers {
   lassign $entry buffer iterm
   lassign [$buffer getLocation] bx by
   lassign [$iterm getAvgXY] ok x y
   if { abs($bx - $x) + abs($by - $y) > 10 * $dbu } {
-    utl::warn FLW 319 [format "%s stands %.1f um from its register." [$buffer getName] \
+    utl::warn FLW 319 [format "%s stands %.1f um from its input." [$buffer getName] \
       [expr { (abs($bx - $x) + abs($by - $y)) / double($dbu) }]]
   }
 }
 
-# Every signal wire goes; the guides stay
-set unwired 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    utl::error FLW 310 "ECO: net [$net getName] has no route guide."
-  }
+# The edited nets lose their wires and guides; every other net keeps both
+foreach name $edited {
+  set net [$block findNet $name]
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
-    incr unwired
   }
+  $net clearGuides
 }
-utl::info FLW 304 "Nets unwired for detailed routing: $unwired."
+set out [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $out [join $edited "\n"]
+close $out
+set out [open $::env(RESULTS_DIR)/eco_lefs.txt w]
+puts $out [join [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] "\n"]
+close $out
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if { ![design_is_routed] } {
-  utl::error FLW 311 "ECO: the design has unrouted nets."
-}
-set violations [detailed_route_num_drvs]
-if { $violations > 0 } {
-  utl::error FLW 312 "ECO: detailed routing left $violations violations."
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# The routed database is written before any extraction: extract_parasitics
-# rewrites the wires of the database it runs in, and a database written after
-# it read back with over 40,000 shorts and spacing errors in the router's own
-# check (seen on the base flow's database too). Extraction and the hold step
-# run in sessions of their own (eco_extract.tcl, eco_hold.tcl).
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
-utl::info FLW 314 "ECO routed: $::env(RESULTS_DIR)/6_0_eco_route.odb."
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb
+write_def $::env(RESULTS_DIR)/6_0_eco_edit.def
+utl::info FLW 314 "ECO edited: $::env(RESULTS_DIR)/6_0_eco_edit.odb."

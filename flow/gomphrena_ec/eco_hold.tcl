@@ -1,15 +1,14 @@
-# ECO, third session: hold in scan shift at the fast corner (make gomphrena_ec-eco)
+# ECO, last session: hold in scan shift at the fast corner (make gomphrena_ec-eco)
 #
-# Reads the routed database of the first session with the parasitics of the
-# second, at the fast corner alone and with the first session's libraries, as
-# sign-off reads shift hold. Shift's port budgets refer to the mean arrival of
-# every clk_os register, bypassed dividers included, which is later than
-# function's, and the flow repairs function only. Every buffer on a port's
-# path into a register input with less than ECO_HOLD_MARGIN ps of hold in
-# shift takes its regular-Vt twin, which has the same layout and is slower, so
-# no wire changes. Those inputs have over 250 ps of setup slack in function.
-# Writes 6_1_fill.odb, from which the flow's final report and GDS merge make
-# 6_final.
+# Reads the spliced database (eco_splice.tcl) with the parasitics of
+# eco_extract.tcl, at the fast corner alone and with the first session's
+# libraries, as sign-off reads shift hold. Every buffer on a port's path into
+# a register input or a partition input pin with less than ECO_HOLD_MARGIN ps
+# of hold in shift takes its regular-Vt twin, which has the same layout and
+# pins and is slower, so no wire changes and nothing is routed again. Those
+# inputs have over 250 ps of setup slack in function. Writes 6_1_fill.odb,
+# from which the flow's final report and GDS merge make 6_final, and the
+# table of clock latencies before and after the ECO (eco_latency.rpt).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -49,7 +48,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The worst slew at a flip-flop's clock pin after the first session's moves
+# The worst slew at a flip-flop's clock pin after the ECO
 set worst 0
 set worst_pin ""
 foreach pin [all_registers -clock_pins] {
@@ -65,10 +64,23 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 313 [format "Worst slew at a flip-flop's clock pin after the ECO's routing: %.1f ps (%s)." $worst $worst_pin]
 
-# Register inputs short of the margin
+# Register inputs and partition input pins short of the margin
 report_worst_slack -min -digits 2
+set candidates [all_registers -data_pins]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "ec_line" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] ne "CLOCK"
+         && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+      lappend candidates [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
 set short {}
-foreach pin [all_registers -data_pins] {
+foreach pin $candidates {
   set slack [get_property $pin slack_min]
   if { $slack ne "" && $slack < $::env(ECO_HOLD_MARGIN) } {
     lappend short [list [get_full_name $pin] $slack]
@@ -111,8 +123,19 @@ foreach entry $short {
     }
   }
 }
-utl::info FLW 306 "Register inputs under the margin: [llength $short], $port_fed of them fed from a port; buffers swapped: $swapped."
+utl::info FLW 306 "Inputs under the margin: [llength $short], $port_fed of them fed from a port; buffers swapped: $swapped."
 report_worst_slack -min -digits 2
+
+# Clock latencies after the ECO against those before the edit (eco.tcl)
+source $::env(ECO_DIR)/eco_latency.tcl
+write_clock_latencies $::env(RESULTS_DIR)/eco_latency_eco.txt
+lassign [report_clock_latencies $::env(RESULTS_DIR)/eco_latency_base.txt $::env(RESULTS_DIR)/eco_latency_eco.txt \
+  $::env(REPORTS_DIR)/eco_latency.rpt] missing compared changed largest
+utl::info FLW 331 [format "Clock latencies: %d register clock pins compared, %d changed by more than 0.05 ps (largest %.2f ps); figures missing: %d (reports/eco_latency.rpt)." \
+  $compared $changed $largest $missing]
+if { $missing > 0 } {
+  utl::error FLW 332 "ECO: clock latency figures missing before or after the ECO (reports/eco_latency.rpt)."
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
