@@ -166,8 +166,9 @@ early: ec_line-gp
 # redone when the base flow's final database or one of its own inputs
 # changes.
 #
-# The comparison fails on release 1.0's build, whose ECO routed every signal
-# net again:
+# The comparison fails on the ECO result in r13's build folder, written there
+# by r14's trial, which routed every net but the clock nets again, against
+# r13's base flow (exit status 1):
 #   $(PYTHON_EXE) flow/gomphrena_ec/eco_compare.py --tech-lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 #     --report /tmp/eco_wiring.rpt build/flow/results/asap7/gomphrena_ec/base/6_final.def \
 #     build/flow/results/asap7/gomphrena_ec/eco/6_final.def
@@ -235,9 +236,9 @@ gomphrena_ec-eco: gomphrena_ec-finish
 	$(call eco_session,eco_hold.tcl,6_0_eco_hold,FLW-0305); \
 	[ -s $(ECO_RESULTS)/6_1_fill.odb ] && \
 	cp $$base/1_2_yosys.v $$base/6_final.sdc $(ECO_RESULTS)/ && \
-	$(ECO_ORFS) do-6_report && \
-	$(ECO_ORFS) do-gds && \
+	$(ECO_ORFS) $(filter NUM_CORES=%,$(ECO_SETTINGS)) do-6_report && \
+	$(ECO_ORFS) $(filter NUM_CORES=%,$(ECO_SETTINGS)) do-gds && \
 	[ -s $(ECO_RESULTS)/6_final.gds ] && [ -s $(ECO_RESULTS)/6_final.spef ] && \
 	$(ECO_PYTHON)/eco_compare.py --tech-lef $$(echo $$lefs | cut -d' ' -f1) --nets $(ECO_RESULTS)/eco_nets.txt \
-	  --report $(ECO_REPORTS)/eco_wiring.rpt $(ECO_RESULTS)/6_0_eco_base.def $(ECO_RESULTS)/6_final.def && \
+	  --routed $(ECO_RESULTS)/6_0_eco_scratch.def --report $(ECO_REPORTS)/eco_wiring.rpt $(ECO_RESULTS)/6_0_eco_base.def $(ECO_RESULTS)/6_final.def && \
 	echo "$$stamp" > $(ECO_RESULTS)/eco.inputs

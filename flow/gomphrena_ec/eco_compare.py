@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--nets", help="the nets the ECO edited, one a line; must match what changed")
+    parser.add_argument("--routed", help="the scratch session's DEF, whose edited nets the after DEF must hold as routed")
     parser.add_argument("--report", required=True)
     parser.add_argument("before")
     parser.add_argument("after")
@@ -72,6 +73,14 @@ def main():
             failures.append(f"the edited nets differ from {args.nets}: "
                             f"{len(listed - set(edited))} listed only, {len(set(edited) - listed)} found only")
 
+    spliced = "not compared"
+    if args.routed:
+        routed = wiring(args.routed, args.tech_lef)
+        differ = [name for name in rewired if name not in routed or routed[name]["shapes"] != after[name]["shapes"]]
+        spliced = f"{len(rewired) - len(differ)} of {len(rewired)} equal"
+        if differ:
+            failures.append(f"{len(differ)} edited nets differ from their routing in {args.routed}")
+
     lines = [
         f"Wiring compared net by net: {args.before} against {args.after}",
         f"nets before: {len(before)}, after: {len(after)}, clock nets before: {clock_nets}",
@@ -79,6 +88,7 @@ def main():
         f"nets rewired: {len(rewired)}",
         f"clock nets changed: {len(clock_changed)}",
         f"held nets changed: {len(held_changed)}",
+        f"edited nets against the scratch routing: {spliced}",
         "",
         "Nets rewired:",
     ]
@@ -91,7 +101,7 @@ def main():
     lines.append("FAIL: " + "; ".join(failures) if failures else "PASS: only the edited nets changed")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:6]))
+    print("\n".join(lines[:7]))
     print(lines[-1])
     sys.exit(1 if failures else 0)
 

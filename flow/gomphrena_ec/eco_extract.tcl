@@ -1,8 +1,8 @@
-# ECO, second session: parasitics of the ECO's routing (make gomphrena_ec-eco)
+# ECO: parasitics of the spliced routing (make gomphrena_ec-eco)
 #
-# Reads the routed database of the first session and writes eco.spef. The
-# database is not written again: extract_parasitics rewrites its wires (see
-# eco.tcl).
+# Reads eco_splice.tcl's routed database and writes eco.spef. The database is
+# not written again: extract_parasitics rewrites its wires (see
+# eco_splice.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL

@@ -16,8 +16,7 @@ proc write_clock_latencies { file_name } {
   set out [open $file_name w]
   foreach clock { clk_os clk_cfg } {
     puts $out [list mean $clock [mean_clock_arrival $clock]]
-    set reference [lindex [at_mean_arrival $clock] end]
-    puts $out [list reference [get_full_name $reference] [clock_arrival $reference]]
+    puts $out [list reference $clock [get_full_name [lindex [at_mean_arrival $clock] end]]]
   }
   foreach pin [get_pins u_line*/clk_os] {
     puts $out [list partition [get_full_name $pin] [clock_arrival $pin]]
@@ -47,18 +46,30 @@ proc report_clock_latencies { before_file after_file report_file } {
   set after [read_clock_latencies $after_file]
   set out [open $report_file w]
   puts $out "Clock latency at the fast corner in shift (late rising arrival, ps), before and after the ECO"
-  puts $out [format "%-12s %-52s %9s %9s %7s" kind pin before after change]
+  puts $out [format "%-18s %-52s %9s %9s %7s" kind pin before after change]
   set failures 0
-  foreach kind { mean reference partition } {
-    dict for { name value } [dict get $before $kind] {
-      set later [expr { [dict exists $after $kind $name] ? [dict get $after $kind $name] : "" }]
-      if { $value eq "" || $later eq "" } {
-        puts $out [format "%-12s %-52s %9s %9s" $kind $name $value $later]
-        incr failures
-        continue
-      }
-      puts $out [format "%-12s %-52s %9.2f %9.2f %7.2f" $kind $name $value $later [expr { $later - $value }]]
+  set rows {}
+  dict for { name value } [dict get $before mean] {
+    lappend rows mean $name $value [dict get $after mean $name]
+  }
+  # A register nearest the mean before or after the ECO, each read on both sides
+  dict for { clock pin } [dict get $before reference] {
+    foreach name [lsort -unique [list $pin [dict get $after reference $clock]]] {
+      set value [expr { [dict exists $before register $name] ? [dict get $before register $name] : "" }]
+      set later [expr { [dict exists $after register $name] ? [dict get $after register $name] : "" }]
+      lappend rows "reference $clock" $name $value $later
     }
+  }
+  dict for { name value } [dict get $before partition] {
+    lappend rows partition $name $value [expr { [dict exists $after partition $name] ? [dict get $after partition $name] : "" }]
+  }
+  foreach { kind name value later } $rows {
+    if { $value eq "" || $later eq "" } {
+      puts $out [format "%-18s %-52s %9s %9s" $kind $name $value $later]
+      incr failures
+      continue
+    }
+    puts $out [format "%-18s %-52s %9.2f %9.2f %7.2f" $kind $name $value $later [expr { $later - $value }]]
   }
   set compared 0
   set changed 0

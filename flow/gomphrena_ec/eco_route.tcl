@@ -4,10 +4,10 @@
 # every net but the edited ones is a special net with its wiring as special
 # wires (eco_def.py hold). The global router takes those wires as blockages
 # and the detailed router as fixed shapes, so it routes the edited nets
-# around them and rips up none of them. It must start from the DEF: a session
-# from the database with nets made special crashed. Writes
-# 6_0_eco_scratch.def, whose edited nets eco_splice.tcl takes into the
-# database.
+# around them and rips up none of them. It starts from the DEF because nets
+# made special in a session from the database crash the router (the sign-off
+# command's notes on closing, under ECOs). Writes 6_0_eco_scratch.def, whose
+# edited nets eco_splice.tcl takes into the database.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
