@@ -1,7 +1,6 @@
 """DEF wiring for the top's ECO: held nets as special wires, and the routed patch."""
 
 import argparse
-import re
 import sys
 
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -58,7 +57,7 @@ def statements(lines, start, end):
 
 
 def via_layers(lines, found, layers):
-    """The two metal layers of every via the DEF can name: the tech LEF's and its own."""
+    """The metal layers of each via of the DEF's own VIAS section."""
     vias = {}
     if "VIAS" in found:
         for tokens in statements(lines, *found["VIAS"]):
