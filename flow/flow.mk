@@ -158,9 +158,10 @@ early: ec_line-gp
 # results are ECO_RESULTS from here on. The edit (flow/gomphrena_ec/eco.tcl)
 # adds the hold buffers and writes the design as DEF; eco_def.py makes every
 # net but the edited ones special wiring, and a scratch session routes the
-# edited nets alone (eco_route.tcl), again with a buffer placed elsewhere
-# when a held wire blocks its pin; their wiring goes back into the database
-# (eco_splice.tcl), then extraction (eco_extract.tcl) and the Vt swaps and
+# edited nets alone (eco_route.tcl), and their wiring goes back into the
+# database (eco_splice.tcl), which the router's own check then reads. Where
+# either step leaves a violation at an edited net, its buffers are placed
+# elsewhere and both run again. Then extraction (eco_extract.tcl) and the Vt swaps and
 # latency table (eco_hold.tcl). Last, eco_compare.py fails unless the edited
 # nets are the only ones whose wiring differs from the base flow's. It is
 # redone when the base flow's final database or one of its own inputs
@@ -193,7 +194,7 @@ ECO_INPUTS := $(addprefix flow/gomphrena_ec/,eco.tcl eco_def.py eco_route.tcl ec
 # the routing, any port input still under ECO_HOLD_MARGIN = 11 ps gets its
 # buffers' regular-Vt twins.
 ECO_SETTINGS := CORNERS=fast ECO_HOLD_BUFFER=13 ECO_HOLD_MARGIN=11 ECO_CLOCK_SLEW=55 \
-	ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=4 NUM_CORES=4
+	ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=6 NUM_CORES=4
 ECO_ORFS = $(call ORFS,gomphrena_ec) FLOW_VARIANT=eco
 ECO_PYTHON = $(PYTHON_EXE) $(CURDIR)/flow/gomphrena_ec
 # $(call eco_run,script,log stem)
@@ -222,16 +223,21 @@ gomphrena_ec-eco: gomphrena_ec-finish
 	    --nets $(ECO_RESULTS)/eco_nets.txt --avoid $(ECO_RESULTS)/eco_avoid.txt --moves $(ECO_RESULTS)/eco_moves.txt \
 	    $(ECO_RESULTS)/6_0_eco_edit.def $(ECO_RESULTS)/6_0_eco_held.def || exit 1; \
 	  $(call eco_run,eco_route.tcl,6_0_eco_route_$$attempt); \
-	  if grep -q FLW-0325 $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then break; fi; \
-	  if [ $$attempt -ge $(patsubst ECO_ROUTE_ATTEMPTS=%,%,$(filter ECO_ROUTE_ATTEMPTS=%,$(ECO_SETTINGS))) ] || ! grep -q FLW-0312 $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then \
-	    echo "gomphrena_ec-eco: the edited nets did not route clean (logs/asap7/gomphrena_ec/eco/6_0_eco_route_$$attempt.log)"; \
+	  if grep -q FLW-0325 $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then \
+	    $(ECO_PYTHON)/eco_def.py patch --nets $(ECO_RESULTS)/eco_nets.txt \
+	      $(ECO_RESULTS)/6_0_eco_scratch.def $(ECO_RESULTS)/eco_patch.def || exit 1; \
+	    $(call eco_run,eco_splice.tcl,6_0_eco_splice_$$attempt); \
+	    if grep -q FLW-0314 $(ECO_LOGS)/6_0_eco_splice_$$attempt.log; then break; fi; \
+	    grep -q FLW-0340 $(ECO_LOGS)/6_0_eco_splice_$$attempt.log || exit 1; \
+	  elif ! grep -q FLW-0312 $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then \
+	    exit 1; \
+	  fi; \
+	  if [ $$attempt -ge $(patsubst ECO_ROUTE_ATTEMPTS=%,%,$(filter ECO_ROUTE_ATTEMPTS=%,$(ECO_SETTINGS))) ]; then \
+	    echo "gomphrena_ec-eco: the edited nets did not route clean in $$attempt attempts (logs/asap7/gomphrena_ec/eco)"; \
 	    exit 1; \
 	  fi; \
 	  attempt=$$((attempt + 1)); \
 	done; \
-	$(ECO_PYTHON)/eco_def.py patch --nets $(ECO_RESULTS)/eco_nets.txt \
-	  $(ECO_RESULTS)/6_0_eco_scratch.def $(ECO_RESULTS)/eco_patch.def || exit 1; \
-	$(call eco_session,eco_splice.tcl,6_0_eco_splice,FLW-0314); \
 	$(call eco_session,eco_extract.tcl,6_0_eco_extract,FLW-0315); \
 	$(call eco_session,eco_hold.tcl,6_0_eco_hold,FLW-0305); \
 	[ -s $(ECO_RESULTS)/6_1_fill.odb ] && \

@@ -163,4 +163,57 @@ if { ![design_is_routed] } {
 # check (seen on the base flow's database too). Extraction and the hold step
 # run in sessions of their own (eco_extract.tcl, eco_hold.tcl).
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+
+# Router's check with every net as it will be signed off
+# In the scratch session the router does not check corner spacing against
+# special wiring, so the spliced database is checked again over the edited
+# nets' area. A violation that touches an edited net lists the buffers on it
+# in eco_avoid.txt, as eco_route.tcl does, for the make rule to place them
+# elsewhere. Violations among held nets alone are the base flow's and are
+# counted only.
+set area ""
+dict for { name pins } $edited {
+  set box [[[$block findNet $name] getWire] getBBox]
+  if { $area eq "" } {
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $area ax1 ay1 ax2 ay2
+    set area [list [expr { min($ax1, [$box xMin]) }] [expr { min($ay1, [$box yMin]) }] \
+      [expr { max($ax2, [$box xMax]) }] [expr { max($ay2, [$box yMax]) }]]
+  }
+}
+set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+lassign $area ax1 ay1 ax2 ay2
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_check_drc.rpt \
+  -box [list [expr { $ax1 - $margin }] [expr { $ay1 - $margin }] [expr { $ax2 + $margin }] [expr { $ay2 + $margin }]]
+set in [open $::env(REPORTS_DIR)/eco_check_drc.rpt]
+set report [read $in]
+close $in
+set total 0
+set at_edited 0
+set avoid [open $::env(RESULTS_DIR)/eco_avoid.txt a]
+foreach violation [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
+  incr total
+  set touched 0
+  foreach { match name } [regexp -all -inline {net:(\S+)} $violation] {
+    set name [string map {\\ ""} $name]
+    if { ![dict exists $edited $name] } {
+      continue
+    }
+    set touched 1
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if { [string match "eco_hold_*" [$inst getName]] } {
+        lassign [$inst getLocation] x y
+        puts $avoid "[$inst getName] $x $y"
+      }
+    }
+  }
+  incr at_edited $touched
+}
+close $avoid
+utl::info FLW 339 "Router's check over the edited nets' area: $at_edited violations at edited nets, [expr { $total - $at_edited }] among held nets alone (reports/eco_check_drc.rpt)."
+if { $at_edited > 0 } {
+  utl::error FLW 340 "ECO: $at_edited violations at edited nets in the spliced database; their buffers go elsewhere."
+}
 utl::info FLW 314 "ECO routed: $::env(RESULTS_DIR)/6_0_eco_route.odb."
