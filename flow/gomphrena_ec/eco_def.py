@@ -37,7 +37,8 @@ def sections(lines):
         words = line.split()
         if not words:
             continue
-        if words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "SPECIALNETS", "NETS") and len(words) == 3:
+        if words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "BLOCKAGES", "SPECIALNETS", "NETS") \
+                and len(words) == 3:
             found[words[0]] = [index, None]
         elif words[0] == "END" and len(words) == 2 and words[1] in found:
             found[words[1]][1] = index
@@ -445,17 +446,36 @@ def hold(args):
             m2_tracks.extend(range(int(words[2]), int(words[2]) + int(words[4]) * int(words[6]), int(words[6])))
     m2_tracks = sorted(set(m2_tracks))
     avoid = {}
+    blocks = []
     if args.avoid:
         with open(args.avoid) as handle:
             for line in handle:
-                name, x, y = line.split()
-                avoid.setdefault(name, set()).add((int(x), int(y)))
+                words = line.split()
+                if words[0] == "block":
+                    blocks.append((words[1], *(int(value) for value in words[2:6])))
+                else:
+                    avoid.setdefault(words[0], set()).add((int(words[1]), int(words[2])))
     moves = place_buffers(lines, found, macro_sizes(args.lef), low_shapes, args.buffers, args.radius, m2_tracks,
                           avoid)
     with open(args.moves, "w") as handle:
         for move in moves:
             handle.write(" ".join(str(value) for value in move[:4]) + "\n")
             print(f"eco_def: {move[0]} moved {move[4] / 1000:.2f} um to a site clear of held wiring")
+
+    # Spots where the spliced wiring broke a rule against held wiring that
+    # the scratch router does not check (corner spacing) are blocked on
+    # their layer, 20 nm around, so the edited nets route elsewhere.
+    if blocks:
+        if "BLOCKAGES" not in found:
+            sys.exit("eco_def: the DEF has no BLOCKAGES section for the blocked spots")
+        blockage_start, blockage_end = found["BLOCKAGES"]
+        count = int(lines[blockage_start].split()[1]) + len(blocks)
+        lines[blockage_start] = f"BLOCKAGES {count} ;"
+        lines[blockage_end:blockage_end] = [
+            f"    - LAYER {layer} RECT ( {x1 - 20} {y1 - 20} ) ( {x2 + 20} {y2 + 20} ) ;"
+            for layer, x1, y1, x2, y2 in blocks]
+        found = sections(lines)
+        print(f"eco_def: {len(blocks)} spots blocked for the edited nets")
 
     special_start, special_end = found["SPECIALNETS"]
     nets_start, nets_end = found["NETS"]
@@ -521,7 +541,8 @@ def main():
     held.add_argument("--buffers", default="eco_hold_", help="name prefix of the new cells")
     held.add_argument("--radius", type=int, default=20000, help="search radius for a clear site, nm")
     held.add_argument("--moves", required=True, help="new cells moved: name x y orient, one a line")
-    held.add_argument("--avoid", help="sites where a new cell's routing failed: name x y, one a line")
+    held.add_argument("--avoid", help="sites where a new cell's routing failed (name x y) and spots to block "
+                                      "(block layer x1 y1 x2 y2), one a line")
     for command in (held, commands.add_parser("patch", help="the edited nets' routed statements")):
         command.add_argument("--nets", required=True, help="edited nets, one a line")
         command.add_argument("def_in")

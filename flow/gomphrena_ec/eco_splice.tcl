@@ -72,6 +72,7 @@ if { $start < 0 || $end < 0 } {
 }
 set statements [split [string range $text [string first ";" $text $start]+1 $end] ";"]
 set encoded 0
+set area ""
 set encoder [odb::new_dbWireEncoder]
 foreach statement $statements {
   set tokens [regexp -all -inline {\S+} $statement]
@@ -112,6 +113,11 @@ foreach statement $statements {
         set y [lindex $values 1]
       }
       $encoder addPoint $x $y {*}[lrange $values 2 end]
+      if { $area eq "" } {
+        set area [list $x $y $x $y]
+      }
+      lassign $area ax1 ay1 ax2 ay2
+      set area [list [expr { min($ax1, $x) }] [expr { min($ay1, $y) }] [expr { max($ax2, $x) }] [expr { max($ay2, $y) }]]
       set at [expr { $close + 1 }]
     } elseif { $token eq "RECT" } {
       $encoder addRect {*}[lrange $tokens $at+2 $at+5]
@@ -169,19 +175,9 @@ orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
 # special wiring, so the spliced database is checked again over the edited
 # nets' area. A violation that touches an edited net lists the buffers on it
 # in eco_avoid.txt, as eco_route.tcl does, for the make rule to place them
-# elsewhere. Violations among held nets alone are the base flow's and are
+# elsewhere, and its spot, which the next scratch design blocks on that
+# layer. Violations among held nets alone are the base flow's and are
 # counted only.
-set area ""
-dict for { name pins } $edited {
-  set box [[[$block findNet $name] getWire] getBBox]
-  if { $area eq "" } {
-    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lassign $area ax1 ay1 ax2 ay2
-    set area [list [expr { min($ax1, [$box xMin]) }] [expr { min($ay1, [$box yMin]) }] \
-      [expr { max($ax2, [$box xMax]) }] [expr { max($ay2, [$box yMax]) }]]
-  }
-}
 set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
 lassign $area ax1 ay1 ax2 ay2
 drt::check_drc -output_file $::env(REPORTS_DIR)/eco_check_drc.rpt \
@@ -195,6 +191,7 @@ set avoid [open $::env(RESULTS_DIR)/eco_avoid.txt a]
 foreach violation [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
   incr total
   set touched 0
+  set spot [regexp -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $violation]
   foreach { match name } [regexp -all -inline {net:(\S+)} $violation] {
     set name [string map {\\ ""} $name]
     if { ![dict exists $edited $name] } {
@@ -210,6 +207,11 @@ foreach violation [lrange [split [string map [list "violation type:" \x01] $repo
     }
   }
   incr at_edited $touched
+  if { $touched && [llength $spot] == 6 } {
+    lassign $spot match sx1 sy1 sx2 sy2 layer
+    set dbu [$block getDbUnitsPerMicron]
+    puts $avoid [list block $layer {*}[lmap value [list $sx1 $sy1 $sx2 $sy2] { expr { round($value * $dbu) } }]]
+  }
 }
 close $avoid
 utl::info FLW 339 "Router's check over the edited nets' area: $at_edited violations at edited nets, [expr { $total - $at_edited }] among held nets alone (reports/eco_check_drc.rpt)."
