@@ -21,8 +21,8 @@ Views
      - ``gomphrena_ec.lef``
      - outline, pins, supply straps and routing blockages up to M7
    * - Timing
-     - ``gomphrena_ec_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - one model per corner, each written in a session of its own from constraints without driving cells
+     - ``gomphrena_ec_func_slow.lib``, ``_func_typical.lib``, ``_func_fast.lib``, and the same for ``shift``
+     - one model per mode and corner, each written in a session of its own (see Timing views below)
    * - Netlist
      - ``gomphrena_ec.v``
      - the final netlist, partitions as instances of ``ec_line``
@@ -36,7 +36,18 @@ Views
      - ``gomphrena_ec.pins.csv``
      - every pin with its side, layer and position
 
-The partition's set has the same files under ``ec_line``. Its Liberty views hold one clock, ``clk_os``, because a timing model cannot carry a clock generated inside the block: the coefficient port (``coef_valid``, ``coef_addr``, ``coef_data``, ``coef_last``), which the partition captures on ``clk_h``, and the line outputs (``out_data``, ``out_valid``), which it launches on ``clk_q``, are timed against ``clk_os`` at the boundary, in one period where the real paths have two and four. The top's flow and sign-off read the partition through these views, which is stricter than the design needs on those ports. The flat run (``make check-flat``) reads both netlists with their parasitics and the generated clocks, and gives the real figures across the hierarchy.
+The partition's set has the same files under ``ec_line``, its function views named ``ec_line_slow.lib`` and so on, as the top's flow and sign-off read them. Its Liberty views hold one clock, ``clk_os``, because a timing model cannot carry a clock generated inside the block: the coefficient port (``coef_valid``, ``coef_addr``, ``coef_data``, ``coef_last``), which the partition captures on ``clk_h``, and the line outputs (``out_data``, ``out_valid``), which it launches on ``clk_q``, are timed against ``clk_os`` at the boundary, in one period where the real paths have two and four. The top's flow and sign-off read the partition through these views, which is stricter than the design needs on those ports. The flat run (``make check-flat``) reads both netlists with their parasitics and the generated clocks, and gives the real figures across the hierarchy.
+
+``build/handoff/SHA256SUMS`` lists the checksum of every hand-off file and of both final databases. The GDS and SPEF writers stamp the date into their files, so their sums are taken with the GDS library and structure dates set to zero and without the SPEF's ``*DATE`` line, and a rebuild of the same commit gives the same list.
+
+Timing views
+------------
+
+Each Liberty view is a timing model of the routed level with its extracted parasitics, written from constraints of its own (``constraints/LEVEL.views.MODE.sdc``, the partition's function file being ``ec_line.views.sdc``). The ``shift`` views have ``test_mode`` and ``scan_en`` high, so the divided registers are clocked through the clock muxes' bypass as in scan shift, and the top's shift views are built on the partition's shift views.
+
+The setup and hold arcs carry the block's own on-chip variation, the specification's 5% on cells and wires (10% on the SRAMs), in the direction that makes each check pessimistic: late data and early clock for setup, early data and late clock for hold. OpenSTA's model writer sets every derate aside, so ``flow/write_views.tcl`` times each check in the view session with the derates on and writes the arcs itself, as tables over the data pin's input transition from 0 to 160 ps. The clock-to-output arcs are the writer's: nominal, one table over the output load, from the late arrival. With propagated clocks they include the block's clock latency, and the reader's own cell derate scales them, exactly as the top's sign-off scales the partition's arcs. A chip that times the block through these views should therefore apply its usual ``set_timing_derate -cell_delay`` to the block's cell and no ``-cell_check`` derate, since the check arcs hold the block's variation already.
+
+The views are characterised at one clock slew at the clock pin, the one each level's constraints expect: for the top, the slew of the BUFx4 that its SDC drives ``clk_os`` and ``clk_cfg`` with (37, 27 and 22 ps on ``clk_os`` and 18, 12 and 10 ps on ``clk_cfg`` at the slow, typical and fast corners), and for the partition, the slew that the top's tree gives its pin (37, 29 and 26 ps, run r13). A slower edge at the pin delays every arc, by about 9 ps at the slow corner for the 37 ps that an ideal edge lacked in the partition.
 
 The SRAMs are the kit's ``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram7_64x28``. They are abstracts with a typical timing view only, so every figure that depends on them is an estimate (their timing carries 10% derate each way, and their power is the specification's 2 mW per two-port and 1 mW per single-port macro).
 

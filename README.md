@@ -50,10 +50,10 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `make test` | the checks that CI runs: the locked limits, the model's tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, `ec_line` through global placement with its constraint and supply checks, `signoff --early` at both levels, and the floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS, the partition's views, a whole `signoff run` of each level, then our own checks |
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`: nothing may be open) |
-| `make handoff` | the hand-off views of each level in `build/handoff/LEVEL`: GDS, abstract LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC for `func` and `shift`, and a pin table |
+| `make handoff` | the hand-off views of each level in `build/handoff/LEVEL`: GDS, abstract LEF, Liberty for each mode at the slow, typical and fast corners, netlist, SPEF, SDC for `func` and `shift`, and a pin table, with `build/handoff/SHA256SUMS` (dates left out of the GDS and SPEF sums) |
 | `make ec_line-place`, `make gomphrena_ec-route` | the flow of one level up to a stage (synth, floorplan, place, cts, route, finish); a stage is redone when the content of its inputs changes |
 | `make gomphrena_ec-eco` | the ECO on the top's routed database, in a variant of its own whose `6_final` the top's sign-off, checks and hand-off read: clock leaf buffers still over the slew threshold moved to their flops (none in r12), and hold buffers in front of the port inputs short of hold in shift, read at the fast corner as sign-off reads it, and every signal net routed again on its guides (`flow/gomphrena_ec/eco.tcl`), extraction (`eco_extract.tcl`), regular-Vt twins for any port path still short (`eco_hold.tcl`); redone when the base flow's final database or the ECO's inputs change |
-| `make checks` | our own checks: divider phase on the final netlists, four-state reset, latency limits, scan shift through every chain of the final netlists, SLVT share, flat timing with insertion and skew across the hierarchy (`check-flat`), the IR drops of both levels added per rail (`check-ir`), and the floorplan check on the final databases |
+| `make checks` | our own checks: divider phase on the final netlists, four-state reset, latency limits, scan shift through every chain of the final netlists, SLVT share, flat timing with insertion and skew across the hierarchy (`check-flat`), the boundary paths of the flat run read again through the Liberty views (`check-views`), the IR drops of both levels added per rail (`check-ir`), and the floorplan check on the final databases |
 | `make pictures` | the layout pictures of both final databases, placement coloured by unit, in `build/pictures` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -66,7 +66,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `model/` | the reference model, its tests and the case generator |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `tests/checks/` | planted faults that our own checks must catch |
-| `constraints/` | SDC by level and mode (`func`, `shift`), the views' SDC, and the constraints the top's flow builds against |
+| `constraints/` | SDC by level and mode (`func`, `shift`), the views' SDC by level and mode, and the constraints the top's flow builds against |
 | `flow/` | flow settings and Tcl hooks by level, the pin order |
 | `scripts/` | our own checks, the layout picture and the pin table |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits, kept unchanged; open misses would be listed in `pending`; none are open, so the file is absent |
