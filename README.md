@@ -52,7 +52,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `make release` | `make signoff` with sign-off's release bars (`signoff run --release`: nothing may be open) |
 | `make handoff` | the hand-off views of each level in `build/handoff/LEVEL`: GDS, abstract LEF, Liberty for each mode at the slow, typical and fast corners, netlist, SPEF, SDC for `func` and `shift`, and a pin table, with `build/handoff/SHA256SUMS` (dates left out of the GDS and SPEF sums) |
 | `make ec_line-place`, `make gomphrena_ec-route` | the flow of one level up to a stage (synth, floorplan, place, cts, route, finish); a stage is redone when the content of its inputs changes |
-| `make gomphrena_ec-eco` | the ECO on the top's routed database, in a variant of its own whose `6_final` the top's sign-off, checks and hand-off read: clock leaf buffers still over the slew threshold moved to their flops (none in r12), and hold buffers in front of the port inputs short of hold in shift, read at the fast corner as sign-off reads it, and every signal net routed again on its guides (`flow/gomphrena_ec/eco.tcl`), extraction (`eco_extract.tcl`), regular-Vt twins for any port path still short (`eco_hold.tcl`); redone when the base flow's final database or the ECO's inputs change |
+| `make gomphrena_ec-eco` | the ECO on the top's routed database, in a variant of its own whose `6_final` the top's sign-off, checks and hand-off read: hold buffers in front of the port inputs and partition input pins short of hold in shift, read at the fast corner as sign-off reads it (`flow/gomphrena_ec/eco.tcl`); only the nets it edits are routed, in a scratch session where every other net is held as special wiring, and spliced back (`eco_def.py`, `eco_route.tcl`, `eco_splice.tcl`); extraction, regular-Vt twins for any port path still short (`eco_hold.tcl`), and a net-by-net comparison of the wiring before and after (`eco_compare.py`), which fails if any other net changed; it stops if a flip-flop's clock slew is over its threshold; redone when the base flow's final database or the ECO's inputs change |
 | `make checks` | our own checks: divider phase on the final netlists, four-state reset, latency limits, scan shift through every chain of the final netlists, SLVT share, flat timing with insertion and skew across the hierarchy (`check-flat`), the boundary paths of the flat run read again through the Liberty views (`check-views`), the IR drops of both levels added per rail (`check-ir`), and the floorplan check on the final databases |
 | `make pictures` | the layout pictures of both final databases, placement coloured by unit, in `build/pictures` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
