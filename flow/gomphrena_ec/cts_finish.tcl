@@ -184,6 +184,58 @@ foreach entry $::macro_clock_pins {
 global_connect
 detailed_placement
 
+# Flops far from their leaf
+# The builder put u_relay1/capture_slot[1]_reg on a leaf buffer 72 um away,
+# among u_relay2's flops, and its clock pin read 139 ps of slew at the fast
+# corner (r15). Moving the buffer to its flops' centre cannot mend a single
+# stray, so each flop more than 35 um from its leaf buffer joins the nearest
+# leaf of the same tree, before the leaves move and the balance runs.
+set stray_distance 35.0
+set leaves {}
+foreach net [$block getNets] {
+  if { ![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver != "NULL" && [is_buffer $driver] } {
+    dict lappend leaves $tree [list $net {*}[centre_of $driver]]
+  }
+}
+set strays 0
+dict for {tree tree_leaves} $leaves {
+  foreach leaf $tree_leaves {
+    lassign $leaf net driver_x driver_y
+    foreach load [loads_of $net] {
+      set inst [$load getInst]
+      if { ![string match "SDF*" [[$inst getMaster] getName]] } {
+        continue
+      }
+      lassign [centre_of $inst] x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) <= $stray_distance } {
+        continue
+      }
+      set nearest $net
+      set nearest_distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      foreach other $tree_leaves {
+        lassign $other other_net other_x other_y
+        set distance [expr { abs($x - $other_x) + abs($y - $other_y) }]
+        if { $distance < $nearest_distance } {
+          set nearest $other_net
+          set nearest_distance $distance
+        }
+      }
+      if { $nearest ne $net } {
+        $load disconnect
+        $load connect $nearest
+        incr strays
+        utl::info FLW 199 [format "%s moves from %s to %s, %.1f um away." \
+          [$inst getName] [$net getName] [$nearest getName] $nearest_distance]
+      }
+    }
+  }
+}
+utl::info FLW 189 "Flops moved to a nearer leaf: $strays."
+
 # Leaf buffers away from their registers
 # The builder leaves some leaf buffers 25 to 60 um from their flops, at a
 # branch point of its tree (the gated trees' last level among them), and the
