@@ -185,37 +185,42 @@ global_connect
 detailed_placement
 
 # Flops far from their leaf
-# The builder put u_relay1/capture_slot[1]_reg on a leaf buffer 72 um away,
-# among u_relay2's flops, and its clock pin read 139 ps of slew at the fast
-# corner (r15). Moving the buffer to its flops' centre cannot mend a single
-# stray, so each flop more than 35 um from its leaf buffer joins the nearest
-# leaf of the same tree, before the leaves move and the balance runs.
+# The builder put u_relay1/capture_slot[1]_reg on a leaf whose other flops
+# stood 72 um away, among u_relay2's, and its clock pin read 139 ps of slew
+# at the fast corner (r15). Moving the buffer to its flops' centre cannot
+# mend a single stray, so each flop more than 35 um from the centre of its
+# leaf's flops joins the leaf of the same tree whose centre is nearest, before
+# the leaves move and the balance runs.
 set stray_distance 35.0
 set leaves {}
 foreach net [$block getNets] {
   if { ![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
     continue
   }
-  set driver [driver_of $net]
-  if { $driver != "NULL" && [is_buffer $driver] } {
-    dict lappend leaves $tree [list $net {*}[centre_of $driver]]
+  set flops [lmap load [loads_of $net] { expr { [string match "SDF*" [[[$load getInst] getMaster] getName]] ? $load : [continue] } }]
+  if { [llength $flops] == 0 } {
+    continue
   }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    lassign [centre_of [$flop getInst]] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  dict lappend leaves $tree [list $net [expr { $sum_x / [llength $flops] }] [expr { $sum_y / [llength $flops] }] $flops]
 }
 set strays 0
 dict for {tree tree_leaves} $leaves {
   foreach leaf $tree_leaves {
-    lassign $leaf net driver_x driver_y
-    foreach load [loads_of $net] {
-      set inst [$load getInst]
-      if { ![string match "SDF*" [[$inst getMaster] getName]] } {
-        continue
-      }
-      lassign [centre_of $inst] x y
-      if { abs($x - $driver_x) + abs($y - $driver_y) <= $stray_distance } {
+    lassign $leaf net centre_x centre_y flops
+    foreach flop $flops {
+      lassign [centre_of [$flop getInst]] x y
+      set nearest_distance [expr { abs($x - $centre_x) + abs($y - $centre_y) }]
+      if { $nearest_distance <= $stray_distance } {
         continue
       }
       set nearest $net
-      set nearest_distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
       foreach other $tree_leaves {
         lassign $other other_net other_x other_y
         set distance [expr { abs($x - $other_x) + abs($y - $other_y) }]
@@ -225,11 +230,11 @@ dict for {tree tree_leaves} $leaves {
         }
       }
       if { $nearest ne $net } {
-        $load disconnect
-        $load connect $nearest
+        $flop disconnect
+        $flop connect $nearest
         incr strays
-        utl::info FLW 199 [format "%s moves from %s to %s, %.1f um away." \
-          [$inst getName] [$net getName] [$nearest getName] $nearest_distance]
+        utl::info FLW 199 [format "%s moves from %s to %s, whose flops centre %.1f um away." \
+          [[$flop getInst] getName] [$net getName] [$nearest getName] $nearest_distance]
       }
     }
   }
