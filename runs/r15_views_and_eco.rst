@@ -43,3 +43,28 @@ The ECO now routes only the nets it edits. It writes a DEF before the edit, adds
 The leaf-buffer move is gone: the ECO stops if a flip-flop's clock pin reads more than ``ECO_CLOCK_SLEW`` (seen with the threshold set to 30 ps in a throwaway variant: 11 pins, worst 39.1 ps). The hold step also takes the partitions' input pins that a port drives through buffers alone, read through the partition's view.
 
 On release 1.0's base database the ECO added 88 hold buffers and rewired exactly their 176 nets. No clock net and no other net changed, and the clock latency at the port registers and at the partitions' pins moved by 0.43 ps at most (coupling to the new wires; the wiring is the same). Shift hold at the ports went from +2.75 ps to +13.52 ps with no regular-Vt swap, against release 1.0's +9.23 ps after 18 swaps. Sign-off's layout, DRC and timing groups passed on that database, with setup at +36.0 ps, the base flow's own figure.
+
+The top rebuilt through the new views
+-------------------------------------
+
+The top was built again from synthesis on the new partition views, in this run's build folder at the flow's pinned thread counts. Its first pass stopped in the ECO, which now stops on clock slew rather than moving a leaf buffer:
+
+.. code-block:: text
+
+   [ERROR FLW-0302] ECO: 1 flip-flop clock pins read more than 55 ps of slew (worst 139.1 ps at u_relay1/capture_slot[1]_reg/CLK).
+
+The clock tree builder had put that flop on a leaf whose other flops stood 72 um away, among ``u_relay2``'s. The clock step now moves each flop that lies more than 35 um from the centre of its leaf's flops onto the leaf of the same tree whose flops are nearest, before the leaves move and the balance runs (a first form measured from the leaf buffers, which still stand at the builder's branch points at that step, and moved 60 flops; it was replaced). Ten flops moved, and the worst clock slew at a flop is 33.0 ps at the fast corner.
+
+Before the ECO, the flat run on the rebuilt top (an earlier pass of this run, before the stray-flop rule, whose tree differs only in those leaves) read setup +47.6 ps at the slow corner, where the partitions' own ``strobe_reg`` paths are now the worst, and the partitions' scan outputs no longer are; hold +12.1 ps in function and +3.6 ps in shift, at ``scan_in[16]`` into a top register, which the ECO buffers. Hold into ``u_line0`` from ``scan_in[0]`` in shift read +35.2 ps: the top's hold repair sees the partitions' derated hold arcs and buffers those inputs now.
+
+The ECO on that database added 55 hold buffers, none at a partition pin, and routed their 110 nets in four attempts: the router's check over the spliced database found 9, 3 and 2 corner-spacing violations at edited nets before the fourth was clean. Its comparison:
+
+.. code-block:: text
+
+   nets rewired: 110
+   clock nets changed: 0
+   held nets changed: 0
+   edited nets against the scratch routing: 110 of 110 equal
+   worst slack min 12.51          (shift, FF, after the ECO's routing; no regular-Vt swap)
+
+The clock wiring is unchanged, yet the latency at the clock pins, read at the fast corner on each database with its own extraction, moved by up to 2.8 ps (the mean ``clk_os`` arrival from 248.18 to 250.39 ps, the partitions' pins by 0.65 ps). On release 1.0's base database the same comparison moved by 0.43 ps at most. We have not found the cause; coupling to the 110 new wires alone seems too small for it.

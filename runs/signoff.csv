@@ -13,16 +13,16 @@ ec_line,synth_cells,26477
 ec_line,timed_endpoints,12090
 ec_line,wire_length_um,88071.4
 gomphrena_ec,bench_os_cycles_per_output,20
-gomphrena_ec,cell_area_um2,3030.35
+gomphrena_ec,cell_area_um2,3050.4
 gomphrena_ec,core_area_um2,45761.7
 gomphrena_ec,die_area_um2,45999.1
 gomphrena_ec,excepted_endpoints,292
 gomphrena_ec,exceptions,20
-gomphrena_ec,hold_slack_ns,0.009232
+gomphrena_ec,hold_slack_ns,0.012514
 gomphrena_ec,max_delays_ns,12.8306
 gomphrena_ec,period_ns,0.94354
-gomphrena_ec,power_mw,105.284
-gomphrena_ec,setup_slack_ns,0.042414
+gomphrena_ec,power_mw,105.357
+gomphrena_ec,setup_slack_ns,0.076059
 gomphrena_ec,synth_cells,19104
 gomphrena_ec,timed_endpoints,12093
-gomphrena_ec,wire_length_um,190001
+gomphrena_ec,wire_length_um,189211
