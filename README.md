@@ -2,26 +2,26 @@
 
 Gomphrena-EC is the four-line echo-canceling, decimating receive front end of the MGfast full-duplex test chip, in ASAP7 at 1,059.84 MHz. Each line cancels the echo of its own transmit signal from 12-bit ADC samples and decimates the residual by four to a 16-bit output, and a block-LMS engine shared by the four lines adapts the echo coefficients from those outputs. It is built as four copies of a hardened line partition (`ec_line`) under a top level (`gomphrena_ec`) with the engine, a register port and twelve SRAM macros.
 
-<img src="runs/gomphrena_ec_routed_r12.png" width="480" alt="gomphrena_ec routed (run r12), placement coloured by unit">
+<img src="runs/gomphrena_ec_routed_r15.png" width="480" alt="gomphrena_ec routed (run r15), placement coloured by unit">
 
-*`gomphrena_ec` routed, final database of run r12: the four `ec_line` partitions (green) over the band that holds the SRAMs (blue), the LMS engine (yellow), the captures (cyan), the relays (magenta), the register block (dark magenta), the port registers (dark green) and the divider and reset (red), with the south and west pins and a 50 um ruler.*
+*`gomphrena_ec` routed, final database of run r15: the four `ec_line` partitions (green) over the band that holds the SRAMs (blue), the LMS engine (yellow), the captures (cyan), the relays (magenta), the register block (dark magenta), the port registers (dark green) and the divider and reset (red), with the south and west pins and a 50 um ruler.*
 
-Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met (28 checks, [r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on that partition, gives SIGNOFF PASS (30 checks, [r12](runs/r12_top_rebuilt.rst)). Nothing stands in `signoff/pending`. The top's clock step now moves the leaf buffers that sat far from their flops, clocks each SRAM three tree levels early and stitches the scan chains again in the order of the built tree, so its final database comes from the flow with one ECO that only buffers the port inputs short of hold in scan shift, read as sign-off reads them. Our own checks pass on the final databases, the divider simulation on the final netlists among them. The figures below name the run that made each one; r13, the clean-checkout run of release 1.0 (commit `c8982a9`), gave every figure of r11 and r12 again (see Release 1.0).
+Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met ([r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on timing views that carry the block's on-chip variation and finished by an ECO that routes only its own nets, gives SIGNOFF PASS ([r15](runs/r15_views_and_eco.rst)). Our own checks pass on the final databases except `check-views`, which finds the top's hand-off views optimistic on a few boundary paths and stands in `signoff/pending` (see Open items). The figures below name the run that made each one.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +47.6 ps in the partition, +42.4 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r11, r12 |
+| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +47.6 ps in the partition, +76.1 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r11, r15 |
 | Placed timing | within about 5% of each period (`clk_os` no worse than -47 ps) | partition +64.6 ps (slow corner, ideal clocks); top +21.6 ps at global route | r11, r12 |
-| Hold, every mode and corner | no negative slack | partition +10.1 ps; top +15.5 ps in function, +9.2 ps in shift (FF) | r11, r12 |
-| Flat timing across the hierarchy | no negative slack | setup +31.1 ps (SS), hold +12.1 ps func and +9.1 ps shift (FF) (`make check-flat`) | r12 |
-| Insertion delay | 600 ps, 715 ps through a divider | 478.0 ps, 486.3 ps through a divider, flat at the slow corner | r12 |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 38.1 ps in a partition, 67.9 ps across the hierarchy (flat, slow corner, worst mode) | r12 |
-| Clock slew | 60 ps at the typical corner (sign-off) | partition 17.9 ps; top 41.6 ps | r11, r12 |
+| Hold, every mode and corner | no negative slack | partition +10.1 ps; top +12.5 ps in function and in shift (FF) | r11, r15 |
+| Flat timing across the hierarchy | no negative slack | setup +47.6 ps (SS), hold +12.1 ps func and +10.2 ps shift (FF) (`make check-flat`) | r15 |
+| Insertion delay | 600 ps, 715 ps through a divider | 485.5 ps, 498.4 ps through a divider, flat at the slow corner | r15 |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | 38.1 ps in a partition, 68.2 ps across the hierarchy (flat, slow corner, worst mode) | r15 |
+| Clock slew | 60 ps at the typical corner (sign-off) | partition 17.9 ps; top 34.5 ps | r11, r15 |
 | SLVT share | at most 35% of cells | 0.4% in the partition, 0.4% at the top (`make check-slvt`) | r11, r12 |
 | Static IR drop | 2% per rail (0.8% partition, 1.2% top) | partition 0.111%, top 1.073% (worst rail, VSS); both levels added 1.122% VDD, 1.184% VSS (`make check-ir`) | r11, r12 |
-| Power | not bounded | partition 11.46 mW; top 105.3 mW on the workload run, partitions included (typical corner; SRAM power from the limits' estimates) | r11, r12 |
+| Power | not bounded | partition 11.46 mW; top 105.4 mW on the workload run, partitions included (typical corner; SRAM power from the limits' estimates) | r11, r15 |
 | Shadow coefficients loaded | within TAPS/2 + 6 = 26 clk_h cycles | 3 clk_h cycles (`make check-latency`) | r12 |
 | Errors captured | within 5 clk_q cycles | 2 clk_q cycles (`make check-latency`) | r12 |
 | Throughput | at most 20 clk_os cycles per output of a line | 20 (`bench_os_cycles_per_output`) | r11, r12 |
@@ -33,9 +33,20 @@ Both levels are signed off in both modes (`func`, `shift`) on the specified part
 
 `MACS_PER_LINE` is 8, set from the first synthesis count ([r01](runs/r01_first_synthesis.rst)).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `c8982a9` ("README and integration notes from r11 and r12"). Its run is [r13](runs/r13_release_1_0.rst): `make release` on a clean clone of that commit with an empty `build/`, then `make handoff` in the same clone. It took 121 minutes on the 15-core design machine and gave SIGNOFF PASS at both levels with the release bars (`ec_line` 29 checks, `gomphrena_ec` 31, `record` among them), and every one of our checks passed, the divider simulation on the final netlists among them. Every figure of both sign-off reports and of our checks equals that of r11 and r12; the record lists the checksums of the release's databases and views. The hand-off views (`build/handoff/ec_line`, `build/handoff/gomphrena_ec`) are build results: `make release` and then `make handoff` on commit `c8982a9` make them again. The commits after `c8982a9` change records and documents only: a trial change of the ECO after the release was reverted ([r14](runs/r14_eco_clock_wires.rst)), so the flow, constraints and RTL on main are release 1.0's. The open items below are open in release 1.0.
+Release 1.1 changes how the block's boundary timing is obtained, and rebuilds the top on it. The RTL, the outline, the limits and the partition's database are release 1.0's.
+
+- The Liberty views of both levels now carry the specification's on-chip variation on their setup and hold arcs, as tables over the input transition, are characterised at the clock slew each level's pin sees, and take their clock-to-output arcs from the view session's own arrival (early at the fast corner). Each level has views for `func` and `shift` at three corners. OpenSTA's model writer drops every derate, so release 1.0's views read hold into the partitions 10 to 12 ps and setup up to 59 ps better than the flat run ([r15](runs/r15_views_and_eco.rst)).
+- `make check-views` reads the worst flat paths across each boundary again through the views and fails where a view is more than 2 ps optimistic.
+- The top's ECO routes only the nets it edits and holds every other net's wiring, the clock tree's included; it compares the wiring net by net before and after. The clock step moves stray flops to a nearer leaf, since the ECO no longer moves clock cells.
+- `make handoff` lists date-free checksums of every hand-off file and both final databases in `build/handoff/SHA256SUMS`.
+
+The top rebuilt through the new views ([r15](runs/r15_views_and_eco.rst)) kept every margin of release 1.0 and widened most: sign-off setup +76.1 ps (1.0: +42.4), shift hold at the ports +12.5 ps (+9.2), flat setup +47.6 ps (+31.1), flat hold +12.1 ps in function (+12.1) and +10.2 ps in shift (+9.1). Its ECO added 55 hold buffers and rewired their 110 nets and no other; no clock net changed.
+
+The release run of commit `00d06d7` is [r16](runs/r16_release_1_1.rst). RELEASE_RESULT
+
+Release 1.0 is commit `c8982a9`, run [r13](runs/r13_release_1_0.rst). It is built again with `git checkout c8982a9`, then `make release` and `make handoff` in a clean clone with an empty `build/`.
 
 ## RTL freeze
 
@@ -69,15 +80,15 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 | `constraints/` | SDC by level and mode (`func`, `shift`), the views' SDC by level and mode, and the constraints the top's flow builds against |
 | `flow/` | flow settings and Tcl hooks by level, the pin order |
 | `scripts/` | our own checks, the layout picture and the pin table |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits, kept unchanged; open misses would be listed in `pending`; none are open, so the file is absent |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits, kept unchanged; open misses are listed in `pending` (our `check-views`) |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the run table, run records, layout pictures and `signoff.csv` |
 
 ## Open items
 
-- Shift hold at the fast corner is +9.2 ps at the top's port inputs in sign-off, against +15.5 ps in function, and +9.1 ps in the flat run (`scan_in[0]` into line 0's first chain flop). The cause is the ECO's routing, which routes the clock nets again with the rest and so moves the top's clock latencies by several ps either way: in release 1.0 it rewired 312 of the 612 clock nets, the port registers' clock came 5.1 ps later and the partitions' about 5 ps earlier ([r14](runs/r14_eco_clock_wires.rst)). A trial that kept the clock nets' wires gave +11.5 ps in sign-off but +3.8 ps in the flat run, and flat setup fell from +31.1 to +23.2 ps, since the partitions' clock went back to the base flow's; it was reverted. An ECO that routes only the nets it changes was not tried.
-- The top's sign-off reads hold into a partition through the partition's Liberty view about 10 to 12 ps better than the flat run reads the same path (+18.8 against +9.1 ps on `scan_in[0]` in r13): the views are written without on-chip variation (r14). `make check-flat` holds those paths to no negative slack; sign-off's top run alone would not show them.
-- The flow's repair still puts about 4,100 hold buffers into the top (5,725 before r12). Most sit on scan hops inside one clock leaf, which the 25 ps hold margin buffers once each.
-- The top's worst setup path is a partition's scan output in function (+42.4 ps), which crosses the band to the south pins. About 6 ps of that margin came from the ECO's rewiring of the partitions' clock (r14): the base flow's database read +36.0 ps.
+- `make check-views` fails (listed in `signoff/pending`). On r15's final databases, 36 of the 160 compared paths read more than 2 ps better through the views than in the flat run. The largest are the partitions' scan outputs at the top's `scan_out` ports, read through the top's function and shift views up to +30.4 ps better (`scan_out[14]`): the session that writes the top's views times that path about 38 ps shorter than the flat run, nominal, while the top's sign-off session, which reads the same path through the partition's view, agrees with the flat run within 1.4 ps. We have not found the cause. The others are the top's input ports in function, +3.2 to +3.3 ps for setup, and a few paths into the partitions, up to +2.2 ps for setup. Every path into and out of a partition through the partition's function views, which the top's sign-off reads, is within the limit, and hold is within it everywhere except the partitions' outputs in shift (+2.9 ps, listed without a verdict). Until this is mended, a chip should time the block's `scan_out` ports in function with 35 ps of margin; the flat figures in the integration notes stand for those paths.
+- The ECO leaves the clock wiring unchanged, but the clock latency at the fast corner, read on each database with its own extraction, moved by up to 2.8 ps (mean `clk_os` arrival +2.2 ps, partitions' pins +0.65 ps). The cause is not found.
+- The flow's repair puts about 4,000 hold buffers into the top (3,963 in r15). Most sit on scan hops inside one clock leaf, which the 25 ps hold margin buffers once each.
+- The views' clock-to-output tables keep the model writer's slope over the output load and are moved to the session's arrival at one load (3 fF for the partition, 10 fF for the top), because timing each point under `set_load` gave arrivals that did not follow the load. The fast views carry the early arrival, so setup read at the fast corner through them is optimistic by the early-to-late spread (under 25 ps; setup at the fast corner has over 200 ps of slack).
 - Mutant survivors and their analysis are in the verification plan. Those left are argued equivalent there, or are a timing fault that `make check-divider` catches.
-- Weaknesses seen here: the flat check reads shift hold from the top's own registers with the scan enable held on the scan flops rather than at the port, so it does not stand in for sign-off there. The ECO's clock gate fix depends on the kit's exact arc text (it stops if it finds none). The flow's stage stamps cover project files only, so a change of the kit's files redoes nothing. The partition's placed-stage floor in our floorplan check rests on the growth measured in one run (r05).
+- Weaknesses seen here: the flat check reads shift hold from the top's own registers with the scan enable held on the scan flops rather than at the port, so it does not stand in for sign-off there. The ECO's and the shift views' clock gate fix depends on the kit's exact arc text (each stops if it finds none). The flow's stage stamps cover project files only, so a change of the kit's files redoes nothing. The partition's placed-stage floor in our floorplan check rests on the growth measured in one run (r05). The ECO's route-and-check loop needed four attempts in r15; it stops after six.
