@@ -45,7 +45,7 @@ Timing views
 
 Each Liberty view is a timing model of the routed level with its extracted parasitics, written from constraints of its own (``constraints/LEVEL.views.MODE.sdc``, the partition's function file being ``ec_line.views.sdc``). The ``shift`` views have ``test_mode`` and ``scan_en`` high, so the divided registers are clocked through the clock muxes' bypass as in scan shift, and the top's shift views are built on the partition's shift views.
 
-The setup and hold arcs carry the block's own on-chip variation, the specification's 5% on cells and wires (10% on the SRAMs), in the direction that makes each check pessimistic: late data and early clock for setup, early data and late clock for hold. OpenSTA's model writer sets every derate aside, so ``flow/write_views.tcl`` times each check in the view session with the derates on and writes the arcs itself, as tables over the data pin's input transition from 0 to 160 ps. The clock-to-output arcs are the writer's: nominal, one table over the output load, from the late arrival. With propagated clocks they include the block's clock latency, and the reader's own cell derate scales them, exactly as the top's sign-off scales the partition's arcs. A chip that times the block through these views should therefore apply its usual ``set_timing_derate -cell_delay`` to the block's cell and no ``-cell_check`` derate, since the check arcs hold the block's variation already.
+The setup and hold arcs carry the block's own on-chip variation, the specification's 5% on cells and wires (10% on the SRAMs), in the direction that makes each check pessimistic: late data and early clock for setup, early data and late clock for hold. OpenSTA's model writer sets every derate aside, so ``flow/write_views.tcl`` times each check in the view session with the derates on and writes the arcs itself, as tables over the data pin's input transition from 0 to 160 ps. The clock-to-output arcs are the writer's: nominal, one table over the output load, from the late arrival. With propagated clocks they include the block's clock latency, and the reader's own cell derate scales them, as the top's sign-off scales the partition's arcs. A chip that times the block through these views should therefore apply its usual ``set_timing_derate -cell_delay`` to the block's cell and no ``-cell_check`` derate, since the check arcs hold the block's variation already.
 
 The views are characterised at one clock slew at the clock pin, the one each level's constraints expect: for the top, the slew of the BUFx4 that its SDC drives ``clk_os`` and ``clk_cfg`` with (37, 27 and 22 ps on ``clk_os`` and 18, 12 and 10 ps on ``clk_cfg`` at the slow, typical and fast corners), and for the partition, the slew that the top's tree gives its pin (37, 29 and 26 ps, run r13). A slower edge at the pin delays every arc, by about 9 ps at the slow corner for the 37 ps that an ideal edge lacked in the partition.
 
@@ -63,7 +63,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are vertical M7 straps over the whole block (0.544 um wide, one pair every 10.8 um), which the abstract lists as the supply pins. The chip's grid should land on every strap from M8.
 
-The specification shares the 2% static drop per rail between the levels: 1.2% for the top and 0.8% for each partition. The top's figure (1.07% on VSS, 1.02% on VDD, run r12) was computed with the supply ideal at every M7 strap, so the drop of the chip's grid above M7 is not in it and must come out of the chip's own budget. The partition's drop (0.111%, run r11) adds to the top's, which gives 1.18% on VSS and 1.12% on VDD for the block (``make check-ir``). The block draws about 105.3 mW at the typical corner on the testbench's workload (run r12).
+The specification shares the 2% static drop per rail between the levels: 1.2% for the top and 0.8% for each partition. The top's figure (1.07% on VSS, run r15) was computed with the supply ideal at every M7 strap, so the drop of the chip's grid above M7 is not in it and must come out of the chip's own budget. The partition's drop (0.111%, run r11) adds to the top's, which gives 1.18% on VSS and 1.12% on VDD for the block (``make check-ir``). The block draws about 105.4 mW at the typical corner on the testbench's workload (run r15).
 
 Clocks
 ------
@@ -86,7 +86,7 @@ Clocks
 
 ``clk_h`` and ``clk_q`` are made inside the block from ``clk_os`` by five dividers in phase, so the chip delivers ``clk_os`` alone. The modem's own divided clocks are brought into phase with the block's by a ``div_sync`` pulse: after a load at ``clk_os`` edge tL, ``clk_q`` rises at tL+4, tL+8 and so on (see the specification, Clocks and divider). Pulse ``div_sync`` after every reset, and whenever the modem realigns its own dividers.
 
-The insertion delay from the ``clk_os`` pin to the registers is 478.0 ps, and 486.3 ps through a divider, against the specification's 600 and 715 ps (flat timing at the slow corner, run r12). The chip's clock tree must balance the modem's clocks against these figures.
+The insertion delay from the ``clk_os`` pin to the registers is 485.5 ps, and 498.4 ps through a divider, against the specification's 600 and 715 ps (flat timing at the slow corner, run r15). The chip's clock tree must balance the modem's clocks against these figures.
 
 Port timing
 -----------
@@ -158,6 +158,6 @@ The clock gates' test enables are on ``scan_en``, and no chain ends on a synchro
 Known limits
 ------------
 
-* Hold in scan shift at the fast corner is +9.2 ps at the block's ports in sign-off (runs r12 and r13, +15.5 ps in function), and +9.1 ps in the flat run, from ``scan_in[0]`` into the first chain flop of line 0, on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
-* The block's Liberty views, like the partition's, are written without on-chip variation. On the paths from the top's ports into a partition, the top's reading through the partition's view was about 10 ps better than the flat run's (run r14). The figures above are the flat ones where they differ; a chip-level hold check through ``gomphrena_ec_fast.lib`` should keep that much margin on the scan inputs.
-* The top holds 19,104 cells after synthesis, which the specification now plans for (under its ceiling of 28,000), and 24,687 in its final netlist.
+* Hold in scan shift at the fast corner is +12.5 ps at the block's ports in sign-off (run r15, the same in function), and +10.2 ps in the flat run, where the worst shift path is inside a partition, on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
+* Our comparison of the views with the flat run (``make check-views``, run r15) finds the top's views optimistic on a few paths: the partitions' scan outputs at the ``scan_out`` ports by up to 30.4 ps for setup (``scan_out[14]``), and the top's input ports by 3.3 ps for setup. Time the ``scan_out`` ports in function with 35 ps of margin over the view until this is mended. Hold through the top's views is within 2 ps of the flat run at every compared port.
+* The top holds 19,104 cells after synthesis, which the specification now plans for (under its ceiling of 28,000), and 24,810 placed in its final database (run r15).

@@ -156,3 +156,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - as r12
      - `r14 <r14_eco_clock_wires.rst>`_
+   * - r15
+     - both levels' views, ``gomphrena_ec`` rebuilt
+     - views with on-chip variation, input-transition tables and their own clock-to-output arcs; ``check-views``; top rebuilt through them; clock step moves stray flops; ECO routes only its 110 nets; sign-off PASS, ``check-views`` fails on the top's views (+30.4 ps)
+     - +76.1 (sign-off); flat +47.6
+     - 0
+     - +12.5 (FF, sign-off); flat +10.2 (shift)
+     - 0
+     - 0
+     - as r12, 24,810 placed cells
+     - `r15 <r15_views_and_eco.rst>`_
