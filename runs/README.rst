@@ -166,3 +166,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - as r12, 24,810 placed cells
      - `r15 <r15_views_and_eco.rst>`_
+   * - r16
+     - both levels, release 1.1 run
+     - ``make release`` on a clean clone of ``b02c04c`` moved to ``00d06d7`` (records only) before the top's ECO; sign-off PASS at both levels with the release bars, databases equal to r15's; our checks pass up to ``check-flat``, ``check-views`` fails (r15)
+     - ec_line +47.6; top +76.1 (sign-off)
+     - 0
+     - ec_line +10.1; top +12.5 (FF)
+     - 0
+     - 0
+     - as r15
+     - `r16 <r16_release_1_1.rst>`_

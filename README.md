@@ -44,7 +44,7 @@ Release 1.1 changes how the block's boundary timing is obtained, and rebuilds th
 
 The top rebuilt through the new views ([r15](runs/r15_views_and_eco.rst)) kept every margin of release 1.0 and widened most: sign-off setup +76.1 ps (1.0: +42.4), shift hold at the ports +12.5 ps (+9.2), flat setup +47.6 ps (+31.1), flat hold +12.1 ps in function (+12.1) and +10.2 ps in shift (+9.1). Its ECO added 55 hold buffers and rewired their 110 nets and no other; no clock net changed.
 
-The release run of commit `00d06d7` is [r16](runs/r16_release_1_1.rst). RELEASE_RESULT
+The release run of commit `00d06d7` is [r16](runs/r16_release_1_1.rst). It gave SIGNOFF PASS at both levels with the release bars (the top's `record` against r15 among them), and the final databases have the same checksums as r15's (the partition's as release 1.0's). Our checks up to `check-flat` passed; `check-views` fails on these databases (see Open items), so release 1.1 is not complete, and release 1.0 remains the last complete release.
 
 Release 1.0 is commit `c8982a9`, run [r13](runs/r13_release_1_0.rst). It is built again with `git checkout c8982a9`, then `make release` and `make handoff` in a clean clone with an empty `build/`.
 
