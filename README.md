@@ -6,7 +6,7 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 *`gomphrena_ec` routed, final database of run r15: the four `ec_line` partitions (green) over the band that holds the SRAMs (blue), the LMS engine (yellow), the captures (cyan), the relays (magenta), the register block (dark magenta), the port registers (dark green) and the divider and reset (red), with the south and west pins and a 50 um ruler.*
 
-Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met ([r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on timing views that carry the block's on-chip variation and finished by an ECO that routes only its own nets, gives SIGNOFF PASS ([r15](runs/r15_views_and_eco.rst)). Our own checks pass on the final databases except `check-views`, which finds the top's hand-off views optimistic on a few boundary paths and stands in `signoff/pending` (see Open items). The figures below name the run that made each one.
+Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met ([r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on timing views that carry the block's on-chip variation and finished by an ECO that routes only its own nets, gives SIGNOFF PASS ([r15](runs/r15_views_and_eco.rst)). Our own checks pass on the final databases up to `check-flat` (r16). `check-views` finds the top's hand-off views optimistic on a few boundary paths and stands in `signoff/pending` (see Open items), and `check-ir` and the floorplan check on the final databases, which follow it in `make checks`, have not been run on them; their figures in the table are release 1.0's. The figures below name the run that made each one.
 
 ## Targets
 
