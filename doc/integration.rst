@@ -84,7 +84,7 @@ Clocks
      - 100 MHz, asynchronous to ``clk_os``
      - 100 MHz
 
-``clk_h`` and ``clk_q`` are made inside the block from ``clk_os`` by five dividers in phase, so the chip delivers ``clk_os`` alone. The modem's own divided clocks are brought into phase with the block's by a ``div_sync`` pulse: after a load at ``clk_os`` edge tL, ``clk_q`` rises at tL+4, tL+8 and so on (see the specification, Clocks and divider). Pulse ``div_sync`` after every reset, and whenever the modem realigns its own dividers.
+``clk_h`` and ``clk_q`` are made inside the block from ``clk_os`` by five dividers in phase, so the chip delivers ``clk_os`` alone. The modem's own divided clocks are brought into phase with the block's by a ``div_sync`` pulse: after a load at ``clk_os`` edge tL, ``clk_q`` rises at tL+4, tL+8 and so on (see the specification, Clocks and divider). Pulse ``div_sync`` after every reset, and whenever the modem realigns its own dividers. ``clk_cfg`` may be stopped while no register access is under way (``cfg_req`` and ``cfg_ack`` low).
 
 The insertion delay from the ``clk_os`` pin to the registers is 485.5 ps, and 498.4 ps through a divider, against the specification's 600 and 715 ps (flat timing at the slow corner, run r15). The chip's clock tree must balance the modem's clocks against these figures.
 
@@ -122,7 +122,11 @@ A timing model cannot carry a clock generated inside the block, so the Liberty m
 Resets and start-up
 -------------------
 
-Both resets must be asserted at power-up, because the engine's copy of CONTROL and STEP is loaded only by the refresh that follows ``rst_cfg_n``. Hold ``rst_cfg_n`` low for at least two ``clk_cfg`` cycles. The dividers are not reset, so ``rst_n`` must be high for at least four ``clk_os`` cycles before its first assertion, or ``div_sync`` must be pulsed while it is low. The interface document gives what each reset does alone and when each port accepts its first transfer.
+Hold ``rst_cfg_n`` low for at least two ``clk_cfg`` cycles and ``rst_n`` for at least two ``clk_os`` cycles. The interface document gives what each reset does alone and when each port accepts its first transfer.
+
+At power-up both resets must be held until both clocks run, and for at least two ``clk_cfg`` cycles after that. Every reset in the block is synchronous and takes effect only while its clock runs, and the ``clk_h`` end of the register handshake has no reset at all, because it returns to idle by seeing the request low while ``clk_h`` runs. If one reset ends while the other domain's clock is still stopped, that domain's power-up state can reach the engine. The engine can then take it as a master write of a random value, or keep random bits in its copy of CONTROL and STEP, which only a later ``rst_cfg_n`` with both clocks running clears.
+
+The dividers are not reset, so ``rst_n`` must be high for at least four ``clk_os`` cycles before its first assertion, or ``div_sync`` must be pulsed while it is low. With ``rst_n`` held from power-up, that pulse must come after ``clk_os`` starts.
 
 Scan
 ----

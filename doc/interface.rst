@@ -25,7 +25,7 @@ Line L (0 to 3) uses bits 12L+11 to 12L of ``in_adc``, 10L+9 to 10L of ``in_ref`
      - in
      - ``clk_os``
      - south, next to ``clk_os``
-     - one-cycle pulse that loads all five clock dividers (input delay 380 ps)
+     - one-cycle pulse, at least four ``clk_os`` cycles after the previous one, that loads all five clock dividers (input delay 380 ps)
    * - ``in_adc[47:0]``
      - in
      - ``clk_os``
@@ -45,7 +45,7 @@ Line L (0 to 3) uses bits 12L+11 to 12L of ``in_adc``, 10L+9 to 10L of ``in_ref`
      - out
      - ``clk_q``
      - south, east half
-     - decimated outputs (errors), two's complement (output delay 1,700 ps); between outputs a line's bits keep the last output, and from 25 ``clk_os`` cycles after ``rst_n`` is sampled low until the line's first output after the reset they read zero
+     - decimated outputs (errors), two's complement, read with ``out_valid`` (output delay 1,700 ps)
    * - ``out_valid[3:0]``
      - out
      - ``clk_q``
@@ -97,7 +97,9 @@ In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
 Converter data
 ~~~~~~~~~~~~~~
 
-A sample of line L is a cycle with ``in_strobe[L]`` high, and ``in_adc`` and ``in_ref`` of that line are taken in the same cycle. Strobes of one line must be at least 5 cycles apart. Longer gaps pause that line and change nothing else. A line's outputs come out in order, one per four input samples, and output p depends on that line's samples 4p-27 to 4p+3. While ``rst_n`` is asserted, strobes are ignored and no output is valid.
+A sample of line L is a cycle with ``in_strobe[L]`` high, and ``in_adc`` and ``in_ref`` of that line are taken in the same cycle. Strobes of one line must be at least 5 cycles apart. Longer gaps pause that line and change nothing else. A line's outputs come out in order, one per four input samples, and output p depends on that line's samples 4p-27 to 4p+3. Between outputs a line's ``out_data`` bits keep the last output, except after a reset as given below.
+
+While ``rst_n`` is asserted strobes are ignored. Below, a is the ``clk_os`` edge at which the first stage of its synchronizer samples ``rst_n`` low. An output already under way can still come out at the first or second ``clk_q`` edge after a, and from the third no output is valid. A line's ``out_data`` bits are undefined from a until the sixth ``clk_q`` edge after a (they can show values that were never output), and from then until the line's first output after the reset they read zero. Divider loads in that time lengthen ``clk_q`` cycles but do not change these counts.
 
 Register port
 ~~~~~~~~~~~~~
@@ -109,7 +111,9 @@ The port uses a four-phase handshake in ``clk_cfg``:
 3. The host lowers ``cfg_req``. The block lowers ``cfg_ack`` at the first ``clk_cfg`` edge at which ``cfg_req`` is low.
 4. The host may raise ``cfg_req`` again once it has seen ``cfg_ack`` low.
 
-``rst_cfg_n`` is asynchronous and reaches the register block through a two-flop synchronizer in ``clk_cfg``, so it must be held low for at least two ``clk_cfg`` cycles, and ``cfg_ack`` and ``cfg_rdata`` follow the rules below from the second ``clk_cfg`` edge after it is released. ``cfg_rdata`` is zero when ``cfg_ack`` is low. A write is in effect by the time ``cfg_ack`` rises. An access to a register of the register block itself is acknowledged within a few ``clk_cfg`` cycles. An access that needs the engine (COEF_DATA, STATUS, and writes to CONTROL and STEP) crosses to ``clk_h`` and back, which takes about six ``clk_cfg`` cycles, and longer while the engine is in reset or busy with the RAM (see Contention).
+An access to a register of the register block itself is acknowledged at the second ``clk_cfg`` edge after ``cfg_req`` rises. An access that needs the engine (COEF_DATA, reads of STATUS, and writes to CONTROL and STEP) crosses to ``clk_h`` and back. It is acknowledged at the fifth to eighth edge, which includes a wait for an update's write-back of the same line, and later while the engine is in reset or, for COEF_DATA, clears the masters (see Contention and ordering). A write is in effect by the time ``cfg_ack`` rises. ``cfg_rdata`` is zero when ``cfg_ack`` is low.
+
+``rst_cfg_n`` reaches the register block through a two-flop synchronizer in ``clk_cfg``, and ``cfg_ack`` and ``cfg_rdata`` follow the rules above from the second ``clk_cfg`` edge after it is released. The minimum width of each reset and their order at power-up are given in the integration notes (Resets and start-up).
 
 Register map
 ------------
@@ -151,9 +155,9 @@ Register map
      - STATUS0 to STATUS3
      - RO
      - 0x0000_0000
-     - [15:0] UPDATES, updates of line L completed since ``rst_n`` (wraps); [16] WINDOW, a whole window has been captured; [17] BUSY, an update of line L is in progress
+     - [15:0] UPDATES, updates of line L whose last word has been sent since ``rst_n`` (wraps); [16] WINDOW, a whole window has been captured; [17] BUSY, an update of line L has started and not yet sent its last word
 
-Unused bits read zero and are ignored on a write. Other addresses read zero and ignore writes, and are acknowledged like the register block's own registers. The values of ID, CONTROL, STEP and COEF_ADDR survive ``rst_n``. The engine's copy of CONTROL and STEP is loaded only by the refresh that follows ``rst_cfg_n``, so both resets must be asserted at power-up. STATUS reads zero while the engine is in reset. The masters are cleared by every ``rst_n``.
+An update's last word is sent at the ``clk_h`` edge at which the top's coefficient port register takes it, and BUSY rises at the edge at which the update starts (tc and ts in the specification, Schedule and Timing reference). Unused bits read zero and are ignored on a write. Other addresses read zero and ignore writes. They, and writes to ID and STATUS, are acknowledged like the register block's own registers. The values of ID, CONTROL, STEP and COEF_ADDR survive ``rst_n``, and so does the engine's copy of CONTROL and STEP, which takes its reset values only from the refresh that follows ``rst_cfg_n``. Both resets are therefore needed at power-up, in the order given in the integration notes (Resets and start-up). STATUS starts again from zero at every ``rst_n``, and the masters are cleared by every ``rst_n``.
 
 Contention and ordering
 -----------------------
@@ -170,7 +174,7 @@ These are the places where two requests can meet on one register, RAM or event, 
    * - COEF_DATA access while the engine reads, adds and writes back a group of that line's masters
      - The access waits until the write-back is finished. An acknowledged write is never lost. If a write to row t lands before the update's read of row t, the update adds its gradient to the written value. If it lands after, the written value stands until the line's next update. Either order can happen.
    * - write to CONTROL or STEP during an update
-     - The running update keeps the values that it took when it started. The next update uses the new ones.
+     - The engine's copy takes both fields at one ``clk_h`` edge, at every such write and at the refresh after ``rst_cfg_n``. The running update keeps the values that it took when it started, and the next update uses the new ones.
    * - a master coefficient written through the port
      - It reaches the canceller through the line's next update, which sends all masters, rounded and saturated, whether or not ADAPT_EN is set.
    * - coefficient load against a block start in the partition
@@ -180,13 +184,13 @@ These are the places where two requests can meet on one register, RAM or event, 
    * - ``div_sync`` in mid-traffic
      - The dividers realign, and a ``clk_h`` or ``clk_q`` cycle can be lengthened. No sample is lost and the datapath's values do not change, only their timing. An engine start near the realignment may take a block one error newer, which changes the later coefficients.
    * - register access in the first cycle after ``rst_n`` ends
-     - Register block registers answer at once. An access that needs the engine waits until the engine is out of reset and, for COEF_DATA, until the masters are cleared.
+     - A register of the register block itself is acknowledged as at any other time. An access that needs the engine waits until the engine is out of reset and, for COEF_DATA, until the masters are cleared.
    * - register access in the first cycle after ``rst_cfg_n`` ends
      - It waits until the register block has brought the handshake to idle and refreshed the engine's copy of CONTROL and STEP, then is carried out.
    * - ``rst_cfg_n`` during an access
-     - The access is cancelled with no acknowledge. A write may or may not have taken effect. A new access is taken only once both ends of the handshake are idle.
+     - The access is cancelled with no acknowledge. A write may or may not have taken effect. A new access is taken only once both ends of the handshake are idle. A request kept high through the reset is then taken as a new access, with the register block at its reset values.
    * - ``rst_n`` during an access that needs the engine
-     - The access waits (with ``cfg_ack`` low) until the engine is out of reset and is then carried out.
+     - The access waits (with ``cfg_ack`` low) until the engine is out of reset and is then carried out. One that the engine finished before the reset reached it is acknowledged without waiting, and a COEF_DATA write so made is cleared with the masters.
 
 Line partition ports
 --------------------

@@ -151,7 +151,7 @@ The reference window of an update is at most 4 x 63 + 12 + ``TAPS`` - 1 = 313 sa
 Register block
 ~~~~~~~~~~~~~~
 
-The register block runs in ``clk_cfg`` and is reset by ``rst_cfg_n`` alone, so its registers survive ``rst_n``. The register map and the request/acknowledge protocol are in the interface document. Accesses that need the engine (master coefficients, status, and the engine's copy of CONTROL and STEP) cross to ``clk_h`` by a four-phase handshake through two-flop synchronizers, with the address and data held for the whole handshake. The engine's copy of CONTROL and STEP is not reset by ``rst_n``. After ``rst_cfg_n`` the register block first brings the handshake to idle and then refreshes the engine's copy with its reset values, before it takes a request from the port.
+The register block runs in ``clk_cfg`` and is reset by ``rst_cfg_n`` alone, so its registers survive ``rst_n``. The register map and the request/acknowledge protocol are in the interface document. Accesses that need the engine (master coefficients, status reads, and writes to the engine's copy of CONTROL and STEP) cross to ``clk_h`` by a four-phase handshake through two-flop synchronizers, with the address and data held for the whole handshake. The engine's copy of CONTROL and STEP is not reset by ``rst_n``. After ``rst_cfg_n`` the register block first brings the handshake to idle and then refreshes the engine's copy with its reset values, before it takes a request from the port.
 
 Clocks and divider
 ------------------
@@ -165,7 +165,7 @@ The dividers are not reset by ``rst_n``. All five are loaded by one pulse, made 
 * ``div_sync`` sampled high at edge s by its port register gives a load pulse register at the top at s+1, the partitions' ``div_load`` input registers (and a matched register at the top) at s+2, and all five dividers load at s+3.
 * ``rst_n`` sampled low at edge a by the first synchronizer stage (after being high) gives the second stage at a+1 and a load pulse at a+2, so the dividers load at a+4.
 
-At power-up the dividers run in any phase, so ``rst_n`` must be high for at least four ``clk_os`` cycles before its first assertion, or ``div_sync`` must be pulsed while it is low. The modem pulses ``div_sync`` after a reset to bring the dividers into phase with its own clocks.
+At power-up the dividers run in any phase. The integration notes (Resets and start-up) give the start-up order that brings them into phase. The modem pulses ``div_sync`` after a reset to bring the dividers into phase with its own clocks.
 
 A ``div_sync`` in mid-traffic moves the ``clk_h`` and ``clk_q`` edges by up to one and three ``clk_os`` cycles. No sample is lost or repeated, because each stage takes its input on a change of a toggle bit that is held for at least ten ``clk_os`` cycles. The datapath's values are therefore unchanged and only their timing moves. The engine's view of the error counts moves with that timing, so an update that starts near an error capture can take a block one error newer than it would have without the realignment. The coefficients that follow are then different, though just as valid.
 
@@ -180,7 +180,7 @@ Resets
      - Effect
    * - ``rst_n``
      - ``clk_os``, ``clk_h``, ``clk_q`` in the partitions and the top
-     - Everything but the register block, the engine's copy of CONTROL and STEP, and the dividers returns to its reset state. Samples and errors are counted from zero again, the master RAMs are cleared, and no capture block is used until a whole window has been written. An update in progress is abandoned, and a register access that needs the engine waits (with ``cfg_ack`` low) until the engine is out of reset.
+     - Everything but the register block, the engine's copy of CONTROL and STEP, and the dividers returns to its reset state. Samples and errors are counted from zero again, the master RAMs are cleared, and no capture block is used until a whole window has been written. An update in progress is abandoned, and a register access that needs the engine and is not yet done waits (with ``cfg_ack`` low) until the engine is out of reset.
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - The register block returns to its reset values. An access in progress is cancelled without an acknowledge, whether or not it was carried out. The datapath and the engine keep running.
@@ -235,7 +235,7 @@ Coefficient latency. The last shadow word is written 3 ``clk_h`` cycles after th
 
 Error capture. The error RAM is written 2 ``clk_q`` cycles after the output leaves the partition, against the limit of 5.
 
-Update rate. At 8 MACs an update takes 512 ``clk_h`` cycles and a block lasts 640 at full rate, so the engine is busy 80% of the time with all four lines running. A line's next update waits for rule 3, which needs up to one block for the copy and 71 more errors, so with four lines running each line is updated about every fourth block and with one line running about every third.
+Update rate. At 8 MACs an update takes 512 ``clk_h`` cycles and a block lasts 640 at full rate. With all four lines running the engine starts one update after another, and each line is updated every 4 x 512 / 640 = 3.2 blocks. A line's next update also waits for rule 3, which needs the copy at the first block start after its last word and then 71 more errors, so a line running alone is updated every second block.
 
 Size
 ----

@@ -36,7 +36,7 @@ The testbench starts each access at its ``clk_cfg`` cycle, or as soon as the pre
 
 Outputs are compared in segments. Segment 0 begins at the start of the run and each ``rst_n`` release (event kind 2 after the first) begins the next. An output seen in segment k is compared with the next unread entry of segment k in ``expectL.hex``. At the end of a segment every kind-0 entry of it must have been seen. Kind-1 entries may be left unread.
 
-Between outputs, ``out_data`` is checked too. From 25 ``clk_os`` cycles after ``rst_n`` is asserted until a line's first output after the reset, that line's bits must read zero, as the interface states.
+Between outputs, ``out_data`` is checked too. From the sixth ``clk_q`` edge after ``rst_n`` is sampled low until a line's first output after the reset, that line's bits must read zero, as the interface states. With ``rst_n`` sampled low at cycle a, the only divider load in that time is the one at a+4 that the reset makes, because no case pulses ``div_sync`` during a reset. The sixth ``clk_q`` edge is then at a+24, and the testbench checks from cycle a+25.
 
 Runs
 ----
@@ -88,4 +88,4 @@ Mutants
    * - ``copy_toggle`` without its reset (partition)
      - Equivalent. After a reset the shadow registers are zero, and the first block start (sample 0) comes before any load, so a stale toggle only copies zeros over zeros and is then level again.
    * - stage 2 even delay line, last entry without its reset or shifted in reset (partition)
-     - Caught now. The mutants touch only the last entry of the line, which the first pair after the reset overwrites before any output uses it, so no output value changes. What changes is ``out_data`` between outputs. It keeps old samples after ``rst_n`` instead of reading zero, or shows one for a single ``clk_q`` cycle if stage 2 has taken an odd number of pairs when the reset reaches it. The testbench compared ``out_data`` only when ``out_valid`` rose, and a hand-made change that left the whole line without its reset also broke the first outputs, which is why it was caught. The testbench now requires ``out_data`` to read zero from 25 cycles after ``rst_n`` is asserted until the first output after it, since after a reset the filters hold only zero samples (Gomphrena-EC specification, Resets and Decimation filters). The ``reset_datapath`` run asserts ``rst_n`` at cycle 7,021, after the 345th pair of stage 2, so both forms fail it.
+     - Caught. The mutants touch only the last entry of the line, which the first pair after the reset overwrites before any output uses it, so no output value changes. What changes is ``out_data`` between outputs. It keeps old samples after ``rst_n`` where it should read zero from the sixth ``clk_q`` edge, or shows one for a single ``clk_q`` cycle if stage 2 has taken an odd number of pairs when the reset reaches it. The check of ``out_data`` between outputs (see Case files) fails on both, because after a reset the filters hold only zero samples (Gomphrena-EC specification, Resets and Decimation filters). The ``reset_datapath`` run asserts ``rst_n`` at cycle 7,021, after the 345th pair of stage 2, so both forms fail it.

@@ -44,15 +44,15 @@ EVENT_CFG_RST_LOW = 4
 EVENT_CFG_RST_HIGH = 5
 EVENT_END = 15
 
-# Register port timing. The specification fixes the latency of an access into
-# clk_h only to a few cycles, so we place every access that the engine sees
-# where its effect, anywhere from 20 ns to 150 ns after its start cycle, stays
-# 300 ns clear of every engine event that it could race with (a start for
-# CONTROL and STEP, the row's read-add-write for COEF_DATA, a start, the end of
-# the MAC cycles, the last word and the window bit for STATUS, and each rst_n
-# with its clearing sweep). The finish bounds only decide when the next
-# access can start, and the refresh of the engine's copy after rst_cfg_n is
-# taken to land within 250 ns of the release.
+# Register port timing. The interface bounds when an access that needs the
+# engine is acknowledged, not when it takes effect in clk_h, so we place every
+# access that the engine sees where its effect, anywhere from 20 ns to 150 ns
+# after its start cycle, stays 300 ns clear of every engine event that it
+# could race with (a start for CONTROL and STEP, the row's read-add-write for
+# COEF_DATA, a start, the end of the MAC cycles, the last word and the window
+# bit for STATUS, and each rst_n with its clearing sweep). The finish bounds
+# only decide when the next access can start, and the refresh of the engine's
+# copy after rst_cfg_n is taken to land within 250 ns of the release.
 EFFECT_EARLIEST_PS = 20_000
 EFFECT_LATEST_PS = 150_000
 GUARD_PS = 300_000

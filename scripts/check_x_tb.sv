@@ -60,8 +60,8 @@ module check_x_tb;
   always #5 clk_cfg = !clk_cfg;
 
   // converter data and resets
-  // rst_n is high for some cycles first, as the specification asks at
-  // power-up, so that its assertion loads the dividers.
+  // rst_n is high for some cycles first, so that its assertion loads the
+  // dividers.
   int cycle = 0;
   logic checking = 1'b0;
   int errors = 0;
