@@ -55,11 +55,14 @@ read_sdc $::env(VIEWS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics: extracted once routed, else estimated
-if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-} else {
-  estimate_parasitics -placement
+proc read_parasitics { stage } {
+  if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+read_parasitics $stage
 if { [regexp {^[456]_} $stage] } {
   set_propagated_clock [all_clocks]
 }
@@ -221,6 +224,11 @@ foreach port [all_outputs] {
 }
 set output_load $::env(VIEWS_OUTPUT_LOAD)
 set_load $output_load [all_outputs]
+
+# A load set on a port after the first timing update is not seen by the nets
+# that the parasitics give the port: the top's scan_out[14] came 37 ps early
+# at the slow corner. The parasitics are read again, after the load.
+read_parasitics $stage
 set arrivals {}
 foreach related [lsort -unique [lmap key [dict keys $outputs] { lindex [split $key ,] 1 }]] {
   set clock [dict get $clock_of_port $related]
