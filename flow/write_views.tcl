@@ -55,57 +55,12 @@ read_sdc $::env(VIEWS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics: extracted once routed, else estimated
-# A reader drives each input pin of the view into the pin's capacitance, which
-# holds the wire's, and its driver's delay then stands for the whole net. The
-# nets of the input ports are therefore left out of the extraction here, so
-# that each arc starts at the first cell with the pin's transition. Timed
-# through their wire from an ideal edge, the top's views came 3.3 ps
-# optimistic for setup at the inputs (the wire's 3 ps and a slower first clock
-# buffer on top of the reader's driver delay).
 proc read_parasitics { stage } {
-  set spef $::env(RESULTS_DIR)/$stage.spef
-  set filtered $::env(OBJECTS_DIR)/views_$::env(DESIGN_NAME)_$stage.spef
-  if { ![file exists $spef] } {
+  if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+  } else {
     estimate_parasitics -placement
-    return
   }
-  if { [info exists ::parasitics_filtered] } {
-    read_spef $filtered
-    return
-  }
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if { [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] > 0 } {
-      dict set inputs $name 1
-    }
-  }
-  set in [open $spef]
-  set out [open $filtered w]
-  set names {}
-  set skip 0
-  set dropped 0
-  while { [gets $in line] >= 0 } {
-    if { [regexp {^(\*[0-9]+) (\S+)$} $line -> index name] } {
-      dict set names $index [string map {\\ {}} $name]
-    } elseif { [regexp {^\*D_NET (\S+)} $line -> index] } {
-      set name [expr { [dict exists $names $index] ? [dict get $names $index] : $index }]
-      set skip [dict exists $inputs $name]
-      incr dropped $skip
-    }
-    if { !$skip } {
-      puts $out $line
-    } elseif { [string match {\*END*} $line] } {
-      set skip 0
-    }
-  }
-  close $in
-  close $out
-  if { $dropped != [dict size $inputs] } {
-    utl::error FLW 183 "Views: $dropped of the [dict size $inputs] input port nets that reach a pin found in $spef."
-  }
-  set ::parasitics_filtered 1
-  read_spef $filtered
 }
 read_parasitics $stage
 if { [regexp {^[456]_} $stage] } {
