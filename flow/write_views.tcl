@@ -192,17 +192,22 @@ close $report
 # moved here by its difference from this session's arrival at the load that
 # the level's constraints put on its outputs, with the derates off, since the
 # reader derates the arcs: the late arrival, and at the fast corner, where
-# hold is checked, the early one. (Timing each point of the table under
-# set_load gave arrivals that did not follow the load.)
+# hold is checked, the early one. A reader looks a table up at its own load
+# plus the pin's capacitance, which holds the wire inside the block, so the
+# difference is taken there (the top's scan_out[14] has 26.7 fF of its own,
+# worth 7 ps at the slow corner).
 unset_timing_derate
 set early [expr { $corner eq "fast" }]
 set outputs {}
+set pin_capacitance {}
 set pin ""
 set arc ""
 set output_edge ""
 foreach line $lines {
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
     set arc ""
+  } elseif { [regexp {^\s*capacitance\s*:\s*([-0-9.]+)\s*;} $line -> capacitance] } {
+    dict set pin_capacitance $pin $capacitance
   } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
     set arc ""
   } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line] } {
@@ -264,7 +269,8 @@ proc table_at { loads values load } {
 # Model with our check arcs
 set out [open $::env(RESULTS_DIR)/${view_name}.lib w]
 set delay_report [open $::env(REPORTS_DIR)/${view_name}_outputs.rpt w]
-puts $delay_report "Clock-to-output arcs without derates at $output_load fF (ps), moved to the [expr { $early ? {early} : {late} }] arrival"
+puts $delay_report "Clock-to-output arcs without derates at $output_load fF (ps), the writer's at that load plus the pin's\
+  capacitance, moved to the [expr { $early ? {early} : {late} }] arrival"
 puts $delay_report [format "%-24s %-8s %-5s %9s %9s %9s %8s" pin clock edge writer late early shift]
 set pin ""
 set check ""
@@ -299,7 +305,11 @@ foreach line $lines {
   } elseif { $delay_edge ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent writer_values] } {
     set key $pin,$delay_arc,$delay_edge
     set writer_values [lmap value [split $writer_values ,] { string trim $value }]
-    set writer [table_at [dict get $outputs $key] $writer_values $output_load]
+    if { ![dict exists $pin_capacitance $pin] } {
+      utl::error FLW 183 "Views: no capacitance of $pin in the writer's model."
+    }
+    set writer [table_at [dict get $outputs $key] $writer_values \
+      [expr { $output_load + [dict get $pin_capacitance $pin] }]]
     lassign [dict get $arrivals $key] late_arrival early_arrival
     set shift [expr { ($early ? $early_arrival : $late_arrival) - $writer }]
     puts $delay_report [format "%-24s %-8s %-5s %9.2f %9.2f %9.2f %8.2f" $pin $delay_arc $delay_edge \
