@@ -176,3 +176,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - as r15
      - `r16 <r16_release_1_1.rst>`_
+   * - r17
+     - ``gomphrena_ec``, ``ec_line``
+     - ``make release`` on a clean clone of ``f53afb4`` on a new machine: SIGNOFF PASS at both levels with the release bars and the lock, our checks up to ``check-slvt``, then stopped by us in ``check-flat``; probes on its databases found why the views read ``scan_out`` 30 ps optimistic and the inputs 3.3 ps
+     - ec_line +47.6; top +76.1 (sign-off)
+     - 0
+     - ec_line +10.1; top +12.5 (FF)
+     - 0
+     - 0
+     - as r15
+     - `r17 <r17_views_causes.rst>`_

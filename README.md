@@ -86,9 +86,9 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 
 ## Open items
 
-- `make check-views` fails (listed in `signoff/pending`). On r15's final databases, 36 of the 160 compared paths read more than 2 ps better through the views than in the flat run. The largest are the partitions' scan outputs at the top's `scan_out` ports, read through the top's function and shift views up to +30.4 ps better (`scan_out[14]`): the session that writes the top's views times that path about 38 ps shorter than the flat run, nominal, while the top's sign-off session, which reads the same path through the partition's view, agrees with the flat run within 1.4 ps. We have not found the cause. The others are the top's input ports in function, +3.2 to +3.3 ps for setup, and a few paths into the partitions, up to +2.2 ps for setup. Every path into and out of a partition through the partition's function views, which the top's sign-off reads, is within the limit, and hold is within it everywhere except the partitions' outputs in shift (+2.9 ps, listed without a verdict). Until this is mended, a chip should time the block's `scan_out` ports in function with 35 ps of margin; the flat figures in the integration notes stand for those paths.
-- The ECO leaves the clock wiring unchanged, but the clock latency at the fast corner, read on each database with its own extraction, moved by up to 2.8 ps (mean `clk_os` arrival +2.2 ps, partitions' pins +0.65 ps). The cause is not found.
+- `make check-views` fails (listed in `signoff/pending`). On r17's databases with the views of this release's scripts, 36 of the 160 compared paths read more than 2 ps better through the views than in the flat run: the top's input ports in function by up to 3.3 ps for setup, the top's outputs by 2.3 to 2.4 ps for hold in both modes, and five paths into the partitions by up to 2.2 ps for setup ([r17](runs/r17_views_causes.rst)). The cause is found: each view session times a clock port's net from an ideal edge through its wire, while a reader adds its own driver's delay into the pin's capacitance, so the views' clock arrives about 5 ps late at the slow corner. Leaving the ports' nets out of the session was tried and made things worse (47 paths, up to 12.1 ps), because it also drops the partition's wire behind each data pin. The fix left is to time each view arc with the mode's driving cell on the port and take off what a reader's driver adds at the pin. Until then, a chip should time the block's inputs for setup and its outputs for hold with 4 ps of margin over the views. The 30 ps by which release 1.0 and r15 read the `scan_out` ports optimistic are mended (r17): the view session set the outputs' load after a timing update, which OpenSTA did not apply to the ports' SPEF nets, and the tables were moved at the external load without the pin's own capacitance.
+- The ECO leaves the clock wiring unchanged, but the clock latency at the fast corner moves by up to 2.8 ps (mean `clk_os` arrival +2.2 ps, partitions' pins +0.65 ps). The cause is coupling: the hold buffers at the converter inputs sit beside the clock port, and their new wires add 0.9 fF to the port's net, 0.75 fF to the tree's root net and 1.6 fF to `clk_h_tree` ([r17](runs/r17_views_causes.rst)). Sign-off times the ECO's own extraction, so nothing is hidden by it.
 - The flow's repair puts about 4,000 hold buffers into the top (3,963 in r15). Most sit on scan hops inside one clock leaf, which the 25 ps hold margin buffers once each.
-- The views' clock-to-output tables keep the model writer's slope over the output load and are moved to the session's arrival at one load (3 fF for the partition, 10 fF for the top), because timing each point under `set_load` gave arrivals that did not follow the load. The fast views carry the early arrival, so setup read at the fast corner through them is optimistic by the early-to-late spread (under 25 ps; setup at the fast corner has over 200 ps of slack).
+- The views' clock-to-output tables keep the model writer's slope over the output load and are moved to the session's arrival at one load (3 fF for the partition, 10 fF for the top, each plus the pin's own capacitance, as a reader looks them up). The fast views carry the early arrival, so setup read at the fast corner through them is optimistic by the early-to-late spread (under 25 ps; setup at the fast corner has over 200 ps of slack).
 - Mutant survivors and their analysis are in the verification plan. Those left are argued equivalent there, or are a timing fault that `make check-divider` catches.
 - Weaknesses seen here: the flat check reads shift hold from the top's own registers with the scan enable held on the scan flops rather than at the port, so it does not stand in for sign-off there. The ECO's and the shift views' clock gate fix depends on the kit's exact arc text (each stops if it finds none). The flow's stage stamps cover project files only, so a change of the kit's files redoes nothing. The partition's placed-stage floor in our floorplan check rests on the growth measured in one run (r05). The ECO's route-and-check loop needed four attempts in r15; it stops after six.
