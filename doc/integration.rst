@@ -163,5 +163,5 @@ Known limits
 ------------
 
 * Hold in scan shift at the fast corner is +12.5 ps at the block's ports in sign-off (run r15, the same in function), and +10.2 ps in the flat run, where the worst shift path is inside a partition, on top of the specification's 10 ps hold uncertainty. The chip's own skew between the test clock and the scan inputs must stay within that.
-* Our comparison of the views with the flat run (``make check-views``, run r17) finds the views up to 3.3 ps optimistic for setup at the block's inputs and 2.4 ps for hold at its outputs, because each view's clock is timed through the clock port's wire from an ideal edge. Time the inputs for setup and the outputs for hold with 4 ps of margin over the views until this is mended. The ``scan_out`` ports read through the views within 1 ps of the flat run.
+* Our comparison of the views with the flat run (``make check-views``, run r18) finds the views up to 3.6 ps optimistic for setup at the block's inputs and 2.4 ps for hold at its outputs, because each view's clock is timed through the clock port's wire from an ideal edge. Time the inputs for setup and the outputs for hold with 4 ps of margin over the views until this is mended. The ``scan_out`` ports read through the views within 1 ps of the flat run.
 * The top holds 19,104 cells after synthesis, which the specification now plans for (under its ceiling of 28,000), and 24,810 placed in its final database (run r15).

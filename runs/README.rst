@@ -186,3 +186,13 @@ One row for each run that decided something. Slack is the worst ``clk_os`` setup
      - 0
      - as r15
      - `r17 <r17_views_causes.rst>`_
+   * - r18
+     - ``gomphrena_ec``, ``ec_line``
+     - ``make release`` of ``186b425`` (views mended), partition flow reused from r17, top rebuilt: SIGNOFF PASS at both levels with the release bars; checks pass up to ``check-flat``, ``check-views`` fails on 32 paths (top inputs +3.6 ps setup, outputs +2.4 ps hold)
+     - ec_line +47.6; top +67.7 (sign-off)
+     - 0
+     - ec_line +10.1; top +6.4 (FF, shift)
+     - 0
+     - 0
+     - top 25,138 placed cells
+     - `r18 <r18_release_views.rst>`_

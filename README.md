@@ -6,7 +6,7 @@ Gomphrena-EC is the four-line echo-canceling, decimating receive front end of th
 
 *`gomphrena_ec` routed, final database of run r15: the four `ec_line` partitions (green) over the band that holds the SRAMs (blue), the LMS engine (yellow), the captures (cyan), the relays (magenta), the register block (dark magenta), the port registers (dark green) and the divider and reset (red), with the south and west pins and a 50 um ruler.*
 
-Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met ([r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on timing views that carry the block's on-chip variation and finished by an ECO that routes only its own nets, gives SIGNOFF PASS ([r15](runs/r15_views_and_eco.rst)). Our own checks pass on the final databases up to `check-flat` (r16). `check-views` finds the top's hand-off views optimistic on a few boundary paths and stands in `signoff/pending` (see Open items), and `check-ir` and the floorplan check on the final databases, which follow it in `make checks`, have not been run on them; their figures in the table are release 1.0's. The figures below name the run that made each one.
+Both levels are signed off in both modes (`func`, `shift`) on the specified partition outline. The partition `ec_line` gives SIGNOFF PASS on 58.320 x 116.640 um at 58.0% routed utilization, its die goal of 6,900 um2 met ([r11](runs/r11_partition_outline.rst)). The top `gomphrena_ec`, rebuilt on views whose output arcs were mended and finished by an ECO that routes only its own nets, gives SIGNOFF PASS with the release bars in the latest run ([r18](runs/r18_release_views.rst): setup +67.7 ps, hold +6.4 ps in shift, 25,138 placed cells). Our own checks pass on its databases up to `check-flat`. `check-views` still finds the top's hand-off views up to 3.6 ps optimistic on a few port paths and stands in `signoff/pending` (see Open items); `check-ir`, the floorplan check on the final databases and the hand-off follow it in `make release` and did not run in r18. The table below gives the figures of r15 except where it names another run.
 
 ## Targets
 
@@ -86,7 +86,7 @@ The tools this project needs are the ones on the ASAP7 design machine: `signoff`
 
 ## Open items
 
-- `make check-views` fails (listed in `signoff/pending`). On r17's databases with the views of this release's scripts, 36 of the 160 compared paths read more than 2 ps better through the views than in the flat run: the top's input ports in function by up to 3.3 ps for setup, the top's outputs by 2.3 to 2.4 ps for hold in both modes, and five paths into the partitions by up to 2.2 ps for setup ([r17](runs/r17_views_causes.rst)). The cause is found: each view session times a clock port's net from an ideal edge through its wire, while a reader adds its own driver's delay into the pin's capacitance, so the views' clock arrives about 5 ps late at the slow corner. Leaving the ports' nets out of the session was tried and made things worse (47 paths, up to 12.1 ps), because it also drops the partition's wire behind each data pin. The fix left is to time each view arc with the mode's driving cell on the port and take off what a reader's driver adds at the pin. Until then, a chip should time the block's inputs for setup and its outputs for hold with 4 ps of margin over the views. The 30 ps by which release 1.0 and r15 read the `scan_out` ports optimistic are mended (r17): the view session set the outputs' load after a timing update, which OpenSTA did not apply to the ports' SPEF nets, and the tables were moved at the external load without the pin's own capacitance.
+- `make check-views` fails (listed in `signoff/pending`). On r18's databases, 32 of the 160 compared paths read more than 2 ps better through the views than in the flat run: the top's input ports by up to 3.6 ps for setup, and the top's outputs by 2.3 to 2.4 ps for hold in both modes; every path into and out of a partition is within 2 ps ([r18](runs/r18_release_views.rst), causes in [r17](runs/r17_views_causes.rst)). The cause is found: each view session times a clock port's net from an ideal edge through its wire, while a reader adds its own driver's delay into the pin's capacitance, so the views' clock arrives about 5 ps late at the slow corner. Leaving the ports' nets out of the session was tried and made things worse (47 paths, up to 12.1 ps), because it also drops the partition's wire behind each data pin. The fix left is to time each view arc with the mode's driving cell on the port and take off what a reader's driver adds at the pin. Until then, a chip should time the block's inputs for setup and its outputs for hold with 4 ps of margin over the views. The 30 ps by which release 1.0 and r15 read the `scan_out` ports optimistic are mended (r17): the view session set the outputs' load after a timing update, which OpenSTA did not apply to the ports' SPEF nets, and the tables were moved at the external load without the pin's own capacitance.
 - The ECO leaves the clock wiring unchanged, but the clock latency at the fast corner moves by up to 2.8 ps (mean `clk_os` arrival +2.2 ps, partitions' pins +0.65 ps). The cause is coupling: the hold buffers at the converter inputs sit beside the clock port, and their new wires add 0.9 fF to the port's net, 0.75 fF to the tree's root net and 1.6 fF to `clk_h_tree` ([r17](runs/r17_views_causes.rst)). Sign-off times the ECO's own extraction, so nothing is hidden by it.
 - The flow's repair puts about 4,000 hold buffers into the top (3,963 in r15). Most sit on scan hops inside one clock leaf, which the 25 ps hold margin buffers once each.
 - The views' clock-to-output tables keep the model writer's slope over the output load and are moved to the session's arrival at one load (3 fF for the partition, 10 fF for the top, each plus the pin's own capacitance, as a reader looks them up). The fast views carry the early arrival, so setup read at the fast corner through them is optimistic by the early-to-late spread (under 25 ps; setup at the fast corner has over 200 ps of slack).
