@@ -12,9 +12,9 @@ Both levels are signed off in both modes (`func`, `shift`) on the specified part
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +47.6 ps in the partition, +76.1 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r11, r15 |
+| Clock | 1,059.84 MHz (`clk_os`), /2, /4 | met at both levels: setup +47.6 ps in the partition, +67.7 ps at the top (sign-off, SS 0.63 V 100 C, 5% OCV, extracted) | r11, r18 |
 | Placed timing | within about 5% of each period (`clk_os` no worse than -47 ps) | partition +64.6 ps (slow corner, ideal clocks); top +21.6 ps at global route | r11, r12 |
-| Hold, every mode and corner | no negative slack | partition +10.1 ps; top +12.5 ps in function and in shift (FF) | r11, r15 |
+| Hold, every mode and corner | no negative slack | partition +10.1 ps; top +6.4 ps (shift, FF) | r11, r18 |
 | Flat timing across the hierarchy | no negative slack | setup +47.6 ps (SS), hold +12.1 ps func and +10.2 ps shift (FF) (`make check-flat`) | r15 |
 | Insertion delay | 600 ps, 715 ps through a divider | 485.5 ps, 498.4 ps through a divider, flat at the slow corner | r15 |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | 38.1 ps in a partition, 68.2 ps across the hierarchy (flat, slow corner, worst mode) | r15 |
